@@ -13,10 +13,22 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 -include flow/flow.mk
+-include flow/views.mk
 -include murphi/model.mk
 
 early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
+
+# SIGN-OFF
+# The whole run from a clean checkout: flow to GDS, the hand-off views, the sign-off command in every
+# mode, and the project's own checks. The command exits 0 with SIGNOFF OPEN while misses stand in
+# signoff/pending, so make then goes on to the own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	$(MAKE) views
+	signoff run $(CONFIG)
+	$(MAKE) checks
 
 # CI
 ci:

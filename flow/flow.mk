@@ -18,7 +18,7 @@ define flow_run
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1).log; echo "$(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place flow-always check-flow check-floorplan-bad check-floorplan flow-clean
+.PHONY: synth floorplan place scan clock global_route detailed_route final flow-always check-flow check-floorplan-bad check-floorplan flow-clean
 
 flow-always:
 
@@ -66,6 +66,66 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp | $(FLOW_BUILD)/lib/unpacked
 	@cat $(FLOW_BUILD)/place.summary
 
 place: $(FLOW_BUILD)/place.odb
+
+# SCAN
+$(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/place.odb flow/scan.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,scan,$(FLOW_OPENROAD) flow/scan.tcl)
+	@grep -E "^(scan flops|chain|lockup)" $(FLOW_BUILD)/scan.log
+
+scan: $(FLOW_BUILD)/scan.odb
+
+# CLOCK TREE
+$(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/scan.odb flow/clock.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/clock.odb: $(FLOW_BUILD)/clock.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,clock,$(FLOW_OPENROAD) flow/clock.tcl)
+	@grep -E "^macro clock|^leaf|CTS-0018" $(FLOW_BUILD)/clock.log
+
+$(FLOW_BUILD)/clock_repair.stamp: $(FLOW_BUILD)/clock.odb flow/clock_repair.tcl flow/clock_report.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/clock_repair.odb: $(FLOW_BUILD)/clock_repair.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,clock_repair,$(FLOW_OPENROAD) flow/clock_repair.tcl)
+	@cat $(FLOW_BUILD)/clock_tree.summary $(FLOW_BUILD)/clock_repair.summary
+
+clock: $(FLOW_BUILD)/clock_repair.odb
+
+# ROUTING
+$(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/clock_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,global_route,$(FLOW_OPENROAD) flow/global_route.tcl)
+	@cat $(FLOW_BUILD)/global_route.summary
+
+global_route: $(FLOW_BUILD)/global_route.odb
+
+$(FLOW_BUILD)/detailed_route.stamp: $(FLOW_BUILD)/global_route.odb flow/detailed_route.tcl flow/setup.tcl flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/detailed_route.odb: $(FLOW_BUILD)/detailed_route.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,detailed_route,$(FLOW_OPENROAD) flow/detailed_route.tcl)
+	@grep -E "Total number of violations|DRT-0198|violations" $(FLOW_BUILD)/detailed_route.log | tail -n 3
+
+detailed_route: $(FLOW_BUILD)/detailed_route.odb
+
+# FINAL
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/detailed_route.odb flow/final.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
+	@cat $(FLOW_BUILD)/final.summary
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
+	$(call flow_run,stream,klayout -zz -r flow/stream.py)
+	@tail -n 1 $(FLOW_BUILD)/stream.log
+
+final: $(FLOW_BUILD)/final.gds
 
 # CHECKS
 # Each case is a bad input that must stop the check named after it, with the message given.

@@ -1,5 +1,7 @@
 include = "signoff/uoc.limits.toml"
 design = "design.json"
+# The equivalence and gate-level checks of 73,000 cells outlast the default time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"
@@ -34,6 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop before placement and stitches the chains later, so scan_en and the scan ports are wired only in the layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to ring_clk flops, open while clk is low"
 
 # CROSSINGS
 [[crossing]]
