@@ -659,10 +659,14 @@ channel (ch) between them.
 - The macro pins are on M4 at the west edge of an unmirrored macro. In a pair the bank-0 macro stands west and is mirrored, and
   the bank-1 macro stands east unmirrored, so both pin edges face a channel of about 8 um. The channel holds both collars and
   the slot's bank mux. Both macros of a pair take the same 64 write-data bits, and the write enable picks the bank.
-- The tag macros face each other across a lookup channel of about 16 um (estimate), which holds the compare, the two tag collars
-  and the fill's merge register. The loop from their outputs back to their addresses stays inside this channel.
+- The tag macros face each other across a lookup channel of 24 um, which holds the compare, the two tag collars and the fill's
+  merge register. The loop from their outputs back to their addresses stays inside this channel.
+- The channel width follows from its exits. The two macros bring about 1,060 pins to it, and the nets leave at its north and
+  south ends. A micrometre of channel gives about 28 M3, 19 M5 and 10 free M7 tracks upright, 43 after a 25% derate, so two
+  ends carry about 86 nets per micrometre and the pins alone need 12.3 um. The first routed layout had 12 um, and its global
+  route overflowed there by up to four tracks a cell (run R1). We take twice the minimum.
 - A pair is 2 x 16.72 + 8 = 41.44 um wide and a row of four pairs 165.8 um. The middle band is 144.9 - 2 x 42.0 = 60.9 um
-  high. The tag pair is 2 x 33.25 + 16 = 82.5 um wide and 46.8 um high, which leaves about 7 um above and below it.
+  high. The tag pair is 2 x 33.25 + 24 = 90.5 um wide and 46.8 um high, which leaves about 7 um above and below it.
 - The build path takes the west column and the queue and output stage the east column. They share the 124 um of width beside
   the macro rows, about 60 um each (estimate).
 - Every macro has a placement keep-out of about 1 um (planned), so no cell blocks a pin.

@@ -81,7 +81,7 @@ set tag_width [expr {[$tag_master getWidth] / 1000.0}]
 set tag_height [expr {[$tag_master getHeight] / 1000.0}]
 set pin_channel 8.0
 set pair_gap 8.0
-set lookup_channel 12.0
+set lookup_channel 24.0
 set west_share 0.6
 
 set pair_width [expr {2 * $slot_width + $pin_channel}]
