@@ -5,7 +5,7 @@ read_db $build/global_route.odb
 set_thread_count 8
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $build/detailed_route_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers end]
+detailed_route -output_drc $build/detailed_route_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
 check_antennas -report_file $build/detailed_route_antenna.rpt
 write_db $build/detailed_route.odb

@@ -1,6 +1,103 @@
 source flow/setup.tcl
+source flow/backend.tcl
 load_libraries
-read_db $build/route.odb
+read_db $build/detailed_route.odb
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+set_propagated_clock [all_clocks]
+load_parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set block [ord::get_db_block]
 
-# ECOs apply to the routed database, which the flow does not build yet.
-error "no ECO is defined"
+set sram_margin 30.0
+set eco_margin 3.0
+set hold_guard 25.0
+set rounds 6
+
+# SRAM PIN PATHS
+# The paths into and out of the macros need 30 ps at SS. The last of them are mended by swapping
+# their cells to the SLVT flavour of the same size, which keeps every footprint and pin, so the
+# routed wires stay as they are.
+set macro_inputs {}
+set macro_outputs {}
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    foreach terminal [$instance getITerms] {
+        set term [$terminal getMTerm]
+        if {[$term getSigType] ne "SIGNAL" || [$term getName] eq "clk"} continue
+        set pin [get_pins [$instance getName]/[$term getName]]
+        if {[$terminal isOutputSignal]} {
+            lappend macro_outputs $pin
+        } else {
+            lappend macro_inputs $pin
+        }
+    }
+}
+
+proc slvt_twin {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+# Path objects live only until the next search, so each search's cells are collected at once.
+proc path_cells {paths} {
+    set instances {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port]} {
+                lappend instances [get_cells -of_objects $pin]
+            }
+        }
+    }
+    return $instances
+}
+
+proc short_path_cells {} {
+    global macro_inputs macro_outputs sram_margin eco_margin
+    set limit [expr {$sram_margin + $eco_margin}]
+    set into [find_timing_paths -path_delay max -corner ss -to $macro_inputs -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $limit]
+    set count [llength $into]
+    set instances [path_cells $into]
+    set out_of [find_timing_paths -path_delay max -corner ss -through $macro_outputs -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $limit]
+    incr count [llength $out_of]
+    lappend instances {*}[path_cells $out_of]
+    return [list $count [lsort -unique $instances]]
+}
+
+set swapped 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [short_path_cells] count instances
+    if {!$count} break
+    # A faster cell shortens the hold side too, and the hold buffers in front of the macros lie on
+    # these paths. A cell whose output has less than the guard of hold slack keeps its flavour.
+    set changed 0
+    set kept 0
+    foreach cell $instances {
+        set instance [sta::sta_to_db_inst $cell]
+        if {[[$instance getMaster] isBlock]} continue
+        set twin [slvt_twin [$instance getMaster]]
+        if {$twin eq "NULL"} continue
+        set hold [get_property [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] slack_min]
+        if {$hold < $hold_guard} {
+            incr kept
+            continue
+        }
+        $instance swapMaster $twin
+        incr changed
+    }
+    incr swapped $changed
+    puts [format "eco round %d: %d paths under %.0f ps, %d cells swapped to SLVT, %d kept for hold" $round $count \
+        [expr {$sram_margin + $eco_margin}] $changed $kept]
+    if {!$changed} break
+}
+puts "eco: $swapped cells swapped"
+
+# REPORTS
+set stage eco
+source flow/stage_report.tcl
+write_db $build/eco.odb

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
-read_db $build/[expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "detailed_route"}].odb
+read_db $build/eco.odb
 
 # FILL
 # Every row gap gets a decap where one fits and a filler cell elsewhere, so that the wells and rails

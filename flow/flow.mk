@@ -18,7 +18,7 @@ define flow_run
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1).log; echo "$(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place scan clock global_route detailed_route final flow-always check-flow check-floorplan-bad check-floorplan flow-clean
+.PHONY: synth floorplan place scan clock global_route detailed_route eco final flow-always check-flow check-floorplan-bad check-floorplan flow-clean
 
 flow-always:
 
@@ -113,8 +113,19 @@ $(FLOW_BUILD)/detailed_route.odb: $(FLOW_BUILD)/detailed_route.stamp | $(FLOW_BU
 
 detailed_route: $(FLOW_BUILD)/detailed_route.odb
 
+# ECO
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/detailed_route.odb flow/eco.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
+	@grep -E "^eco" $(FLOW_BUILD)/eco.log
+	@cat $(FLOW_BUILD)/eco.summary
+
+eco: $(FLOW_BUILD)/eco.odb
+
 # FINAL
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/detailed_route.odb flow/final.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.odb flow/final.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
 	$(flow_stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp | $(FLOW_BUILD)/lib/unpacked

@@ -13,33 +13,12 @@ foreach pattern $dont_use {
 
 # ROUTING LAYERS
 # Signals use M2 to M7 and the clock M4 to M7. The reserved M7 tracks are obstructions already, so M7
-# needs no extra adjustment.
+# needs no extra adjustment for them. With the kit's 0.25 on every layer the route overflowed by up to
+# four tracks at the 1,060 tag macro pins of the lookup channel, at 19% usage overall. M2 keeps 0.25
+# for pin access and the layers above take 0.10, which routed with no overflow.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers end]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-
-# The two tag macros bring 1,060 pins to the lookup channel, and the tag data fans out south and east
-# of it. The first global route overflowed there only, by at most four tracks a cell, at 22% usage
-# overall. The derating for pin access is therefore lifted over the channel and 12 um around it.
-set block [ord::get_db_block]
-set tags {}
-foreach instance [$block getInsts] {
-    if {[[$instance getMaster] getName] eq "fakeram7_64x256"} {
-        lappend tags [$instance getBBox]
-    }
-}
-if {[llength $tags] != 2} {
-    error "expected two tag macros, found [llength $tags]"
-}
-set margin 12000
-set left [expr {min([[lindex $tags 0] xMax], [[lindex $tags 1] xMax]) - $margin}]
-set right [expr {max([[lindex $tags 0] xMin], [[lindex $tags 1] xMin]) + $margin}]
-set bottom [expr {min([[lindex $tags 0] yMin], [[lindex $tags 1] yMin]) - 2 * $margin}]
-set top [expr {max([[lindex $tags 0] yMax], [[lindex $tags 1] yMax])}]
-set region [lmap value [list $left $bottom $right $top] {expr {$value / 1000.0}}]
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.05
-}
-puts "lookup channel region: $region"
+set_global_routing_layer_adjustment [lindex $signal_layers 0] 0.25
+set_global_routing_layer_adjustment M3-[lindex $signal_layers end] 0.10
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose
