@@ -16,6 +16,7 @@ module uoc_fill_engine (
   input  logic [3:0]   line_next_parcel,
   input  logic [1:0]   line_set_increment,
   input  logic         line_jump,
+  output logic         line_loaded,       // the engine takes the offered line at this edge
 
   // PORT ARBITRATION
   input  logic         port_busy,         // a lookup reads the tag macros at the next edge
@@ -71,6 +72,7 @@ module uoc_fill_engine (
   assign released = (comparing | writing) & write_allowed;
   assign line_ready = idle | released;
   assign take_line = line_valid & line_ready & !hold & !flush & (flush_history == 2'b00);
+  assign line_loaded = take_line;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -62,11 +62,17 @@ module uoc_line_cache (
   logic         valid_pending_value;
   logic [5:0]   valid_pending_set;
   logic [2:0]   valid_pending_way;
-  logic [7:0]   lookup_set_valid;
-  logic [5:0]   valid_select_low;
-  logic [5:0]   valid_select_high;
+  logic [15:0][31:0] valid_groups;     // sets 4g to 4g + 3
+  logic [15:0][31:0] valid_groups_next; // sets 4g + 4 to 4g + 7
+  logic [7:0][7:0] valid_window;       // sets from 4 * valid_read_set[5:2] up
+  logic [5:0]   valid_read_set;
+  logic [5:0]   candidate_set [3];
+  logic [7:0]   candidate_read [3];
+  logic [7:0]   candidate_valid [3];
+  logic [7:0]   way_valid;
   logic [5:0]   line_set;
   logic         line_taken;
+  logic         line_loaded;
   logic [7:0]   line_set_valid;
   logic [7:0]   fill_valid_register;
   logic [7:0]   fill_set_valid;
@@ -94,8 +100,12 @@ module uoc_line_cache (
   logic         advance;
   logic         replay;
   logic         data_read;
-  logic [7:0]   data_address;
-  logic         data_bank;
+  logic         hits_queued;
+  logic [7:0]   replay_address;
+  logic [7:0]   advance_address;
+  logic [1:0]   replay_banks;
+  logic [1:0]   advance_banks;
+  logic [1:0]   read_banks;
 
   logic         fill_read;
   logic         fill_write;
@@ -150,7 +160,34 @@ module uoc_line_cache (
     end
   end
 
-  assign lookup_set_valid = {valid_bits[valid_select_high][7:4], valid_bits[valid_select_low][3:0]};
+  // LOOKUP VALID CANDIDATES
+  // The tag lookup registers the valid bits of its next compare with the next set, so these reads sit in the
+  // cycle before the compare, from flops. Sets s, s + 1 and s + 2 come from one window of eight sets, which takes
+  // two 16-way selects instead of three 64-way ones. Each read includes this edge's pending write.
+  assign valid_groups = valid_bits;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      valid_groups_next[g] = valid_groups[(g + 1) % 16];
+    end
+  end
+
+  assign valid_window = {valid_groups_next[valid_read_set[5:2]], valid_groups[valid_read_set[5:2]]};
+  assign candidate_set[0] = valid_read_set;
+  assign candidate_set[1] = valid_read_set + 6'd1;
+  assign candidate_set[2] = valid_read_set + 6'd2;
+  assign candidate_read[0] = valid_window[{1'b0, valid_read_set[1:0]}];
+  assign candidate_read[1] = valid_window[{1'b0, valid_read_set[1:0]} + 3'd1];
+  assign candidate_read[2] = valid_window[{1'b0, valid_read_set[1:0]} + 3'd2];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      candidate_valid[c] = candidate_read[c];
+      if (valid_pending & (valid_pending_set == candidate_set[c])) begin
+        candidate_valid[c][valid_pending_way] = valid_pending_value;
+      end
+    end
+  end
 
   // FILL SET VALID BITS
   // The valid bits of the fill's set are read a cycle ahead into a register, because the set index fans out to the
@@ -189,40 +226,51 @@ module uoc_line_cache (
   assign issue_allowed = ({1'b0, hit_queue_count} + {2'b00, lookup_valid}) <= 3'd2;
 
   uoc_tag_lookup u_tag_lookup (
-    .clk               (clk),
-    .reset             (reset),
-    .redirect_valid    (redirect_valid),
-    .redirect          (redirect),
-    .redirect_pc       (redirect_pc),
-    .redirect_asid     (redirect_asid),
-    .redirect_priv     (redirect_priv),
-    .issue_allowed     (issue_allowed),
-    .force_miss        (hold),
-    .fill_set          (fill_set),
-    .tag_data          (tag_data),
-    .way_valid         (lookup_set_valid),
-    .tag_read          (tag_read),
-    .tag_address       (tag_address),
-    .pending_valid     (pending_valid),
-    .lookup_valid      (lookup_valid),
-    .lookup_pc         (lookup_pc),
-    .lookup_asid       (lookup_asid),
-    .lookup_priv       (lookup_priv),
-    .hit               (lookup_hit),
-    .hit_way           (hit_way),
-    .hit_count         (hit_count),
-    .stream_block      (stream_block),
-    .redirect_target   (redirect_target),
-    .valid_select_low  (valid_select_low),
-    .valid_select_high (valid_select_high)
+    .clk                (clk),
+    .reset              (reset),
+    .redirect_valid     (redirect_valid),
+    .redirect           (redirect),
+    .redirect_pc        (redirect_pc),
+    .redirect_asid      (redirect_asid),
+    .redirect_priv      (redirect_priv),
+    .issue_allowed      (issue_allowed),
+    .force_miss         (hold),
+    .valid_clear        (flush | hold),
+    .fill_set           (fill_set),
+    .tag_data           (tag_data),
+    .tag_read           (tag_read),
+    .tag_address        (tag_address),
+    .valid_read_set     (valid_read_set),
+    .set_valid_same     (candidate_valid[0]),
+    .set_valid_plus_one (candidate_valid[1]),
+    .set_valid_plus_two (candidate_valid[2]),
+    .way_valid          (way_valid),
+    .pending_valid      (pending_valid),
+    .lookup_valid       (lookup_valid),
+    .lookup_pc          (lookup_pc),
+    .lookup_asid        (lookup_asid),
+    .lookup_priv        (lookup_priv),
+    .hit                (lookup_hit),
+    .hit_way            (hit_way),
+    .hit_count          (hit_count),
+    .stream_block       (stream_block),
+    .redirect_target    (redirect_target)
   );
+
+  // WAY VALID CHECK
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!lookup_valid | (way_valid == valid_bits[lookup_pc[10:5]]));
+    end
+  end
 
   // HIT QUEUE
   // Three entries of set, way and op count. A lookup issues only when its result is sure to find room, so that the
   // decision comes from flops while the data read below follows the line register at full rate.
   assign hit_push = lookup_hit;
   assign hit_head = hit_queue[hit_read_pointer];
-  assign hit_pop = advance & (hit_queue_count != 2'd0);
+  assign hits_queued = hit_queue_count != 2'd0;
+  assign hit_pop = advance & hits_queued;
 
   always_ff @(posedge clk) begin
     if (reset | redirect) begin
@@ -255,8 +303,6 @@ module uoc_line_cache (
   assign advance = !read_valid | read_accept;
   assign replay = read_valid & !read_accept;
   assign data_read = replay | hit_pop;
-  assign data_address = replay ? {read_set, read_way[1:0]} : {hit_head[5:0], hit_head[7:6]};
-  assign data_bank = replay ? read_way[2] : hit_head[8];
 
   always_ff @(posedge clk) begin
     if (reset | redirect) begin
@@ -298,6 +344,7 @@ module uoc_line_cache (
     .line_next_parcel   (line_next_parcel),
     .line_set_increment (line_set_increment),
     .line_jump          (line_jump),
+    .line_loaded        (line_loaded),
     .port_busy          (tag_read),
     .hits_pending       (hits_pending),
     .fill_read          (fill_read),
@@ -321,6 +368,8 @@ module uoc_line_cache (
     .hit_update     (lookup_hit),
     .hit_set        (lookup_pc[10:5]),
     .hit_way        (hit_way),
+    .line_set       (line_set),
+    .line_loaded    (line_loaded),
     .fill_set       (fill_set),
     .fill_set_valid (fill_set_valid),
     .victim_taken   (victim_taken),
@@ -381,12 +430,20 @@ module uoc_line_cache (
   // OP-SLOT MACROS
   // Macro 8b + s holds slot s of ways 4b to 4b + 3 at address {set, way[1:0]}. A fill writes only while no hit
   // waits, and no data read issues then, so the address needs no select from the late write decision.
-  assign slot_address = (data_address & {8{data_read}}) | ({fill_set, write_way[1:0]} & {8{!hits_pending}});
+  // The line register's accept decides late whether the last line is read again, so it is the only select after
+  // the flops. Either outcome's address and bank enables are formed from flops beside it.
+  assign replay_address = {read_set, read_way[1:0]};
+  assign advance_address = ({hit_head[5:0], hit_head[7:6]} & {8{hits_queued}})
+                         | ({fill_set, write_way[1:0]} & {8{!hits_pending}});
+  assign slot_address = replay ? replay_address : advance_address;
+  assign replay_banks = {read_way[2], !read_way[2]};
+  assign advance_banks = {hit_head[8], !hit_head[8]} & {2{hits_queued}};
+  assign read_banks = replay ? replay_banks : advance_banks;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       slot_write[i] = data_write & (write_way[2] == (i >= 8));
-      slot_enable[i] = slot_write[i] | (data_read & (data_bank == (i >= 8)));
+      slot_enable[i] = slot_write[i] | read_banks[i / 8];
     end
   end
 

@@ -79,8 +79,17 @@ module uoc_line_register #(
   // takes at least one op, and the test is only safe, which costs nothing because breaks come from groups and
   // never from cache lines. read_accept steers the address pins of the op-slot macros, so it must not wait for
   // uop_ready. It counts on the bundle only when the output register is empty, and a line that misses the edge is
-  // read again.
-  assign held_ops = {2'b00, count} + {1'b0, queue_count};
+  // read again. The sum of held ops has its own register, which keeps the adder out of that path.
+  always_ff @(posedge clk) begin
+    if (reset | redirect) begin
+      held_ops <= '0;
+    end else if (load) begin
+      held_ops <= {2'b00, count_on_load} + {1'b0, queue_count_on_load};
+    end else begin
+      held_ops <= {2'b00, count_on_hold} + {1'b0, queue_count_on_hold};
+    end
+  end
+
   assign any_break = queue_break | (first_break & (head == 3'd0) & (count != 4'd0));
   assign empties_on_load = held_ops <= 6'(QUEUE_DEPTH) + (any_break ? 6'd1 : 6'd6);
   assign empties_on_hold = held_ops <= 6'(QUEUE_DEPTH);
@@ -186,6 +195,7 @@ module uoc_line_register #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (held_ops == {2'b00, count} + {1'b0, queue_count});
       assert (!(read_accept & group_take));
       assert (!empties | (count == consume_on_load));
       assert (!empties | load_certain | (count == consume_on_hold));

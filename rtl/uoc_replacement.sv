@@ -9,6 +9,8 @@ module uoc_replacement (
   input  logic [2:0] hit_way,
 
   // VICTIM OF THE FILL SET
+  input  logic [5:0] line_set,          // set of the offered line
+  input  logic       line_loaded,       // the fill engine takes it at this edge, and fill_set follows
   input  logic [5:0] fill_set,
   input  logic [7:0] fill_set_valid,
   input  logic       victim_taken,      // the fill reads its set and takes the victim
@@ -19,6 +21,9 @@ module uoc_replacement (
   // bit points at the higher-numbered side as the victim.
   logic [6:0] tree [64];
   logic [6:0] fill_tree;
+  logic [6:0] line_tree;
+  logic [6:0] fill_tree_next;
+  logic [6:0] line_tree_next;
   logic [2:0] tree_victim;
   logic [7:0] free_ways;
   logic       low_free;
@@ -80,8 +85,41 @@ module uoc_replacement (
     end
   end
 
+  // FILL SET TREE
+  // The bits of the fill's set are held in their own register, so that the 64-way select by the fill set does not
+  // sit in front of the victim and the tree update. The register takes the next value of its set, after this
+  // edge's updates, and the offered line's set is read the same way when the engine takes the line.
+  assign line_tree = tree[line_set];
+
+  always_comb begin
+    fill_tree_next = fill_tree;
+    if (victim_taken) begin
+      fill_tree_next = touched(fill_tree, victim_way);
+    end else if (hit_update_delayed & (hit_set_delayed == fill_set)) begin
+      fill_tree_next = touched(fill_tree, hit_way_delayed);
+    end
+  end
+
+  always_comb begin
+    line_tree_next = line_tree;
+    if (victim_taken & (fill_set == line_set)) begin
+      line_tree_next = touched(line_tree, victim_way);
+    end else if (hit_update_delayed & (hit_set_delayed == line_set)) begin
+      line_tree_next = touched(line_tree, hit_way_delayed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_tree <= '0;
+    end else if (line_loaded) begin
+      fill_tree <= line_tree_next;
+    end else begin
+      fill_tree <= fill_tree_next;
+    end
+  end
+
   // TREE VICTIM
-  assign fill_tree = tree[fill_set];
   assign tree_victim[2] = fill_tree[0];
   assign tree_victim[1] = fill_tree[0] ? fill_tree[2] : fill_tree[1];
   assign tree_victim[0] = fill_tree[0] ? (fill_tree[2] ? fill_tree[6] : fill_tree[5]) : (fill_tree[1] ? fill_tree[4] : fill_tree[3]);
@@ -110,6 +148,13 @@ module uoc_replacement (
       toggle <= 1'b0;
     end else if (victim_taken & low_free & high_free) begin
       toggle <= !toggle;
+    end
+  end
+
+  // FILL SET TREE CHECK
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (fill_tree == tree[fill_set]);
     end
   end
 
