@@ -14,6 +14,7 @@ mutants:
 
 -include flow/flow.mk
 -include flow/views.mk
+-include checks/checks.mk
 -include murphi/model.mk
 
 early: place

@@ -1,0 +1,219 @@
+SHELL := /bin/bash
+.ONESHELL:
+
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+CHECKS_BUILD := build/checks
+CHECKS_CASES := tests/cases/checks
+CHECKS_JOBS := 3
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+CHECKS_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# INPUTS
+# The routed database with its extracted parasitics and the final netlist. A stand-in, such as the
+# placed database with placement estimates (CHECKS_SPEF empty) or the stitched netlist of the scan
+# stage, is named on make's command line and never taken by default.
+CHECKS_DATABASE ?= build/flow/final.odb
+CHECKS_SPEF ?= build/flow/final.spef
+CHECKS_NETLIST ?= build/flow/final.v
+# A case runs a check in a folder of its own.
+CHECKS_WORK ?= $(CHECKS_BUILD)
+
+CHECKS_DESIGN = python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))'
+CHECKS_MACRO_MODELS := tb/uoc_fault_pkg.sv model/macros/fakeram_256x64.sv model/macros/fakeram7_64x256.sv
+CHECKS_CELLS := $(foreach flavour,L R SL,$(CHECKS_BUILD)/cells/asap7_$(flavour).v)
+
+.PHONY: check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
+	checks check-cases-checks
+
+# A check passes only when its tool exited 0 and the last verdict line in its log says PASS.
+# $(1) check, $(2) log.
+define checks_verdict
+	verdict=$$(grep "^$(1): " $(2) | tail -n 1)
+	if [ -z "$$verdict" ]; then
+		tail -n 20 $(2)
+		echo "$(1): FAIL cannot run, no verdict in $(2)"
+		exit 1
+	fi
+	echo "$$verdict"
+	[ "$$status" -eq 0 ] && [[ "$$verdict" == "$(1): PASS"* ]]
+endef
+
+# CELL MODELS
+# The kit models only the RVT cells, so each flavour gets a copy under its own names. Flops and
+# latches get a 10 ps clock-to-output delay, since with zero-delay clock buffers a flop would
+# otherwise take the new value of its neighbour in Verilator.
+$(CHECKS_BUILD)/cells/asap7_%.v: $(wildcard $(CHECKS_KIT_MODELS)/asap7sc7p5t_*.v) $(CHECKS_KIT_MODELS)/empty.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+		-e 's/^\(\s*\)buf (\(QN\|Q\), \(int_fwire_IQN\?\));/\1buf #(0.01) (\2, \3);/' $^ > $@.new
+	mv $@.new $@
+
+# SRAM PINS
+check-sram-pins:
+	@mkdir -p $(CHECKS_WORK)
+	log=$(CHECKS_WORK)/sram_pins.log
+	CHECKS_DATABASE=$(CHECKS_DATABASE) CHECKS_SPEF=$(CHECKS_SPEF) CHECKS_REPORT=$(CHECKS_WORK)/sram_pins.rpt \
+		$(CHECKS_OPENROAD) checks/sram_pins.tcl > $$log 2>&1
+	status=$$?
+	$(call checks_verdict,check-sram-pins,$$log)
+
+# SLVT SHARE
+check-slvt:
+	@mkdir -p $(CHECKS_WORK)
+	log=$(CHECKS_WORK)/slvt.log
+	CHECKS_DATABASE=$(CHECKS_DATABASE) $(CHECKS_OPENROAD) checks/slvt.tcl > $$log 2>&1
+	status=$$?
+	$(call checks_verdict,check-slvt,$$log)
+
+# SCAN CHAINS
+check-scan-chains:
+	@mkdir -p $(CHECKS_WORK)
+	log=$(CHECKS_WORK)/scan_chains.log
+	python3 checks/scan_chains.py $(CHECKS_NETLIST) --plusargs $(CHECKS_WORK)/scan_chains.plusargs > $$log 2>&1
+	status=$$?
+	grep -E "^(chain|note|scan chains)" $$log
+	$(call checks_verdict,check-scan-chains,$$log)
+
+# SCAN SHIFT
+# The chain table (length and inversion of each chain) comes from the chain trace. A chain that the
+# trace cannot follow has no entry, and the bench then fails.
+check-scan-shift: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_WORK)/scan_shift
+	log=$(CHECKS_WORK)/scan_shift/run.log
+	start=$$(date +%s)
+	rm -f $(CHECKS_WORK)/scan_shift/chains.plusargs $(CHECKS_WORK)/scan_shift/sim.vvp
+	(
+		python3 checks/scan_chains.py $(CHECKS_NETLIST) --plusargs $(CHECKS_WORK)/scan_shift/chains.plusargs
+		iverilog -g2012 -s uoc_scan_shift_tb -o $(CHECKS_WORK)/scan_shift/sim.vvp checks/uoc_scan_shift_tb.sv \
+			$(CHECKS_MACRO_MODELS) $(CHECKS_NETLIST) $(CHECKS_CELLS) 2>&1 | grep -v "sorry: ifnone"
+		[ "$${PIPESTATUS[0]}" -eq 0 ] || exit 1
+		vvp -n $(CHECKS_WORK)/scan_shift/sim.vvp $$(cat $(CHECKS_WORK)/scan_shift/chains.plusargs 2>/dev/null)
+	) > $$log 2>&1
+	seconds=$$(( $$(date +%s) - start ))
+	grep "^SCAN SHIFT chain" $$log
+	result=$$(grep -E "^SCAN SHIFT (PASS|FAIL)" $$log | tail -n 1)
+	[ -n "$$result" ] && echo "check-scan-shift: $${result#SCAN SHIFT } ($(CHECKS_NETLIST), $$seconds s)" >> $$log
+	[[ "$$result" == "SCAN SHIFT PASS"* ]]
+	status=$$?
+	$(call checks_verdict,check-scan-shift,$$log)
+
+# RESET STATE
+check-reset-state: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_WORK)/reset_state
+	log=$(CHECKS_WORK)/reset_state/run.log
+	start=$$(date +%s)
+	rm -f $(CHECKS_WORK)/reset_state/sim.vvp
+	(
+		iverilog -g2012 -s uoc_reset_state_tb -o $(CHECKS_WORK)/reset_state/sim.vvp checks/uoc_reset_state_tb.sv \
+			$(CHECKS_MACRO_MODELS) $(CHECKS_NETLIST) $(CHECKS_CELLS) 2>&1 | grep -v "sorry: ifnone"
+		[ "$${PIPESTATUS[0]}" -eq 0 ] || exit 1
+		vvp -n $(CHECKS_WORK)/reset_state/sim.vvp
+	) > $$log 2>&1
+	seconds=$$(( $$(date +%s) - start ))
+	grep -E "^RESET STATE (unknown|[0-9])" $$log
+	result=$$(grep -E "^RESET STATE (PASS|FAIL)" $$log | tail -n 1)
+	[ -n "$$result" ] && echo "check-reset-state: $${result#RESET STATE } ($(CHECKS_NETLIST), $$seconds s)" >> $$log
+	[[ "$$result" == "RESET STATE PASS"* ]]
+	status=$$?
+	$(call checks_verdict,check-reset-state,$$log)
+
+# MARCH C- ON THE NETLIST
+# The bench's main process becomes one function of about 340,000 lines, so the build splits the
+# generated functions and compiles at -O1. It takes about 20 minutes and the run about 10.
+CHECKS_BIST_LIMIT := 8000
+
+check-march: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_WORK)/march
+	log=$(CHECKS_WORK)/march/run.log
+	top=$$($(CHECKS_DESIGN) 'design["bench"]["top"]')
+	files=$$($(CHECKS_DESIGN) '" ".join(design["bench"]["files"])')
+	period=$$($(CHECKS_DESIGN) 'design["clocks"][0]["period_ns"]')
+	start=$$(date +%s)
+	rm -f $(CHECKS_WORK)/march/obj/march
+	(
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+			--output-split-cfuncs 5000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+			-j $(CHECKS_JOBS) --top-module $$top --Mdir $(CHECKS_WORK)/march/obj -o march \
+			$$files $(filter-out tb/uoc_fault_pkg.sv,$(CHECKS_MACRO_MODELS)) $(CHECKS_NETLIST) $(CHECKS_CELLS) \
+			> $(CHECKS_WORK)/march/build.log 2>&1 || { tail -n 20 $(CHECKS_WORK)/march/build.log; echo "build failed"; exit 1; }
+		echo "built in $$(( $$(date +%s) - start )) s"
+		prlimit --stack=1000000000 $(CHECKS_WORK)/march/obj/march +test=bist +period_ns=$$period
+	) > $$log 2>&1
+	status=$$?
+	seconds=$$(( $$(date +%s) - start ))
+	cycles=$$(grep -E "^FIGURE bist_cycles [0-9]+$$" $$log | tail -n 1 | cut -d' ' -f3)
+	last=$$(grep -v -E "^- |^\s*$$" $$log | tail -n 1)
+	failure=$$(grep -m 1 -E "BENCH FAIL|%Error|Assertion failed" $$log)
+	where="$(CHECKS_NETLIST), $$seconds s"
+	if grep -q "^build failed" $$log; then
+		echo "check-march: FAIL cannot run, the build failed, see $(CHECKS_WORK)/march/build.log ($$where)" >> $$log
+	elif [ $$status -ne 0 ] || [ -n "$$failure" ] || [ "$$last" != "BENCH PASS" ]; then
+		echo "check-march: FAIL $${failure:-the run did not end on BENCH PASS} ($$where)" >> $$log
+	elif [ -z "$$cycles" ]; then
+		echo "check-march: FAIL cannot run, no FIGURE bist_cycles ($$where)" >> $$log
+	elif [ $$cycles -gt $(CHECKS_BIST_LIMIT) ]; then
+		echo "check-march: FAIL $$cycles cycles over $(CHECKS_BIST_LIMIT) ($$where)" >> $$log
+	else
+		echo "check-march: PASS BENCH PASS, $$cycles cycles of at most $(CHECKS_BIST_LIMIT) ($$where)" >> $$log
+	fi
+	grep -E "^built in" $$log
+	status=0
+	$(call checks_verdict,check-march,$$log)
+
+# ALL CHECKS
+# Every check runs, and the target fails if any of them did.
+CHECKS_ALL := check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march
+
+checks:
+	@failed=0
+	for check in $(CHECKS_ALL); do
+		$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed=$$((failed + 1))
+	done
+	echo "checks: $$failed of $(words $(CHECKS_ALL)) missed"
+	[ $$failed -eq 0 ]
+
+# BAD INPUTS
+# Each row of the case table runs one check in a folder of its own, on a bad input that must fail
+# with the text given, or on a clean small input that must pass, so that a case fails for its fault
+# alone. The bad netlists are made here from the small generator and from the netlist under check.
+CHECKS_SMALL := $(CHECKS_BUILD)/cases/scan_small
+# CHECKS_ONLY picks cases by name while working on one check.
+CHECKS_ONLY ?= .
+
+check-cases-checks: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_SMALL)
+	for fault in none fork no_lockup first_stage_last long crossed se_tied; do
+		python3 $(CHECKS_CASES)/scan_netlist.py $$fault $(CHECKS_SMALL)/$$fault.v || exit 1
+	done
+	python3 $(CHECKS_CASES)/netlist_edit.py $(CHECKS_NETLIST) $(CHECKS_BUILD)/cases/held_fetch_ready.v \
+		--hold fetch_ready || exit 1
+	python3 $(CHECKS_CASES)/netlist_edit.py $(CHECKS_NETLIST) $(CHECKS_BUILD)/cases/stuck_write_data.v \
+		--tie u_line_cache.u_slot_ram_03.u_macro 'wd_in[7]' 0 || exit 1
+	count=0
+	while IFS=$$'\t' read -r name check setting result expected; do
+		[[ -z "$$name" || "$$name" == \#* ]] && continue
+		[[ "$$name" =~ $(CHECKS_ONLY) ]] || continue
+		log=$(CHECKS_BUILD)/cases/$$name.log
+		start=$$(date +%s)
+		$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check CHECKS_WORK=$(CHECKS_BUILD)/cases/$$name "$$setting" \
+			< /dev/null > $$log 2>&1
+		status=$$?
+		seconds=$$(( $$(date +%s) - start ))
+		verdict=$$(grep "^$$check: " $$log | tail -n 1)
+		if ! grep -q -E -- "$$expected" $$log; then
+			tail -n 20 $$log
+			echo "case $$name: $$check did not print the expected text ($$seconds s)"
+			exit 1
+		elif [ "$$result" = fail ] && [ $$status -eq 0 ]; then
+			echo "case $$name: $$check passed a bad input ($$seconds s)"
+			exit 1
+		elif [ "$$result" = pass ] && [ $$status -ne 0 ]; then
+			echo "case $$name: $$check failed on a clean input ($$seconds s)"
+			exit 1
+		fi
+		echo "$$verdict"
+		echo "case $$name: $$result as required ($$seconds s)"
+		count=$$((count + 1))
+	done < $(CHECKS_CASES)/cases.tsv
+	[ $$count -gt 0 ] || { echo "check-cases-checks: FAIL no case read"; exit 1; }
+	echo "check-cases-checks: PASS $$count of $$count cases as required"

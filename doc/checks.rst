@@ -1,0 +1,288 @@
+Sign-off checks of libreville-uoc
+=================================
+
+The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Six targets of the plan
+are outside it: the setup margin at the SRAM pins, the SLVT share, the shape of the scan chains, a scan shift, the
+four-state reset state and the March C- cycle count on a netlist. We check these with our own scripts in ``checks/``,
+each a make target that prints one verdict line, ``check-NAME: PASS ...`` or ``check-NAME: FAIL ...``, and exits
+non-zero on a miss. A check that cannot run fails with ``FAIL cannot run``: a missing database or netlist, a tool that
+stops, a log without its verdict line or a line the netlist reader does not know is never a pass.
+
+Normal operation
+----------------
+
+The checks read the files that the flow leaves at its end. Until the flow gets there they read the newest stand-in, and
+each verdict line names the file it read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - input
+     - default
+     - stand-in, named on the command line
+   * - database and parasitics
+     - ``build/flow/final.odb`` with ``build/flow/final.spef``
+     - ``build/flow/place.odb`` with ``CHECKS_SPEF`` empty, for placement estimates
+   * - netlist
+     - ``build/flow/final.v``
+     - ``build/flow/scan.v``, the stitched netlist of the scan stage
+
+A missing default file fails the check. A stand-in is used only when named.
+
+The variables ``CHECKS_DATABASE``, ``CHECKS_SPEF`` and ``CHECKS_NETLIST`` name other files. ``make checks`` runs all six
+and reports how many missed. ``make check-cases-checks`` runs every check on its bad input, as described below.
+
+The simulations use the kit's cell models. The kit models only the RVT cells, so ``checks.mk`` makes a copy for each
+flavour (L, R and SL) under ``build/checks/cells/``, with the cell names changed and a 10 ps clock-to-output delay on
+every flop and latch. Without that delay a flop whose clock comes through more zero-delay buffers than its neighbour's
+takes the neighbour's new value in Verilator. Icarus showed no such race, but the same models serve both. The macros
+use the project's models in ``model/macros/``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - target
+     - reads
+     - limit
+     - how it decides
+   * - ``check-sram-pins``
+     - database, parasitics, ``uoc_func.sdc``
+     - 30 ps
+     - setup slack at SS on every signal pin of the 18 macros, clock pins aside, in the functional mode
+   * - ``check-slvt``
+     - database
+     - 32%
+     - SLVT cells (master name ending ``_SL``) over all standard cells
+   * - ``check-scan-chains``
+     - netlist
+     - 8 chains, 1,000 flops
+     - trace of each chain from ``scan_out[i]`` back to ``scan_in[i]``
+   * - ``check-scan-shift``
+     - netlist, chain table
+     - every chain
+     - Icarus shift of a pattern through all chains
+   * - ``check-reset-state``
+     - netlist
+     - no unknown
+     - Icarus four-state run from unknown flops and memories through both resets
+   * - ``check-march``
+     - netlist, bench
+     - 8,000 cycles
+     - the bench's ``+test=bist`` run in Verilator on the netlist
+
+SRAM pins
+~~~~~~~~~
+
+The script ``checks/sram_pins.tcl`` loads the libraries and corners as ``flow/setup.tcl`` does, reads the database and
+the functional constraints (strictly, so a name that matches nothing stops it), and reads the SPEF at SS when the final
+files exist. Otherwise it estimates parasitics from placement. It then finds every signal pin of the ``fakeram_256x64``
+and ``fakeram7_64x256`` instances, 1,712 inputs and 1,536 outputs.
+
+- An input pin is an endpoint, so one search at SS returns the worst path to each.
+- A path out of a macro starts at its clock pin, so each output pin needs a search of its own, about 0.15 s. We search at
+  SS every output pin whose slack over both corners is below 30 ps, and the ten lowest. The slack over both corners is
+  never above the slack at SS, so a pin left out cannot be under the margin.
+- A pin with no timed path is listed as untimed and not judged. On the placed design these are bits 50 and 51 of
+  ``wd_in`` on the 16 op-slot macros, which are constant.
+
+The verdict gives the worst pin into and out of the macros with its slack, and the count of pins under 30 ps. Every pin
+with its slack is in ``build/checks/sram_pins.rpt``.
+
+SLVT share
+~~~~~~~~~~
+
+The script ``checks/slvt.tcl`` reads the database alone and counts the standard cells. Taps, fill and decap (LEF class
+``CORE WELLTAP`` or ``CORE SPACER``, or a master named ``TAPCELL``, ``FILLER`` or ``DECAP``) and the macros are left out.
+
+Scan chains
+~~~~~~~~~~~
+
+The script ``checks/scan_chains.py`` reads the netlist with ``checks/netlist.py``, which takes pin directions from the
+kit's LEF files and stops on any statement it does not know. From ``scan_out[i]`` it follows each net back to its driver
+through buffers, inverters and latches (``DLL`` or ``DHL``, from ``Q`` to ``D``). At the ``QN`` of an ``SDFH`` flop it
+goes on from that flop's ``SI``, until it reaches an input port. The clock domain of a flop is the clock port behind its
+``CLK`` pin, through buffers, inverters and clock gates. The chain fails when
+
+- the trace ends anywhere but at ``scan_in[i]``, such as at a tie, a logic gate or an open pin, or loops,
+- a chain holds more than 1,000 flops, or there are not 8 chains,
+- a scan flop is on no chain or on two,
+- the domain changes more than once along a chain, or changes where no latch stands between the two flops, or the latch
+  is not clocked by the domain that launches into it,
+- the last flop of a chain is a synchronizer's first stage (a name matching ``u_*synchronizer.first_stage*``).
+
+It prints each chain's length, its domains and lockup latch, whether ``scan_out`` sees the bits inverted, and its last
+flop. Flops that are not scan flops (the four asynchronously reset flops of the two reset synchronizers) are counted in a
+note and not judged. The script also writes the chain table (``+lengthI`` and ``+invertI``) for the shift.
+
+Scan shift
+~~~~~~~~~~
+
+The bench ``checks/uoc_scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1, the resets inactive and every other
+input at 0, and drives ``clk`` and ``ring_clk`` from one 100 MHz shift clock, as a tester shifts them in phase. Each chain
+takes its own maximal-length 16-bit sequence for 256 cycles, driven at the falling edge. After rising edge n the last flop
+of a chain of length L holds the bit sent before edge n - L + 1. Each flop inverts (the kit's scan flops have only
+``QN``), so the bench compares ``scan_out[i]`` with the sent bit, inverted when the chain table says so, with ``!==``. An
+unknown therefore fails too. A chain passes when all 256 bits arrive. The chain table comes from the trace, so the shift
+proves in simulation what the trace claims, including the ``SE`` connection, which the trace does not follow.
+
+Reset state
+~~~~~~~~~~~
+
+The bench ``checks/uoc_reset_state_tb.sv`` runs in Icarus, whose cell primitives and macro arrays start at X. Both resets
+are low from time 0 for 8 ring cycles, with both clocks running at their functional periods, and rise together 0.3 of a
+core period after an edge, away from the edges as an asynchronous reset is. Each domain is out of reset from the second
+rising edge of its clock after its pin rises. From that edge on the bench samples the control outputs a tenth of a period
+after every rising edge of their clock.
+
+- ``fetch_ready`` and ``uop_valid[5:0]`` at every ``clk`` edge,
+- ``ring_out_valid`` at every ``ring_clk`` edge.
+
+The interface note calls no other output a control output. After 16 idle cycles the bench sends a redirect and up to 48
+windows of ``addi x0, x0, 0`` with ``uop_ready`` high, so lookups read macros that nothing has written, and reads ``ID``
+and ``STATUS`` over the ring. It then watches 240 more cycles. One unknown control output at one sample fails the check.
+The count of unknown ``uop_data`` and ``ring_out`` bits at the end is printed and not judged.
+
+March C- on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The target builds the bench that ``design.json`` names (top ``uoc_tb``) with Verilator against the netlist, the macro
+models and the cell models, and runs ``+test=bist +period_ns=1.06667``. It passes when the run ends on ``BENCH PASS``
+with no ``BENCH FAIL`` or error, and the line ``FIGURE bist_cycles N`` has N at most 8,000. The run does a clean March C-
+pass, four passes with a stuck bit injected by the macro model, and a replay, and the figure is the clean pass, counted in
+core cycles from the write of ``bist_start`` to the read of ``FAIL_SLOT_LOW``.
+
+The sign-off command's gatesim runs the same bench run on the final netlist from three random starts and from all ones,
+but judges only BENCH PASS. It keeps each run's log, with the same ``FIGURE bist_cycles`` line, in its out folder under
+``build/signoff/uoc/gatesim/final/``, as ``run.test=bist.seed1.log`` to ``run.test=bist.seed3.log`` and
+``run.test=bist.ones.log`` (``synth/`` holds the same for the synthesized netlist). The figure is not in its
+``report.json``, which records figures from the RTL bench alone (``bench_bist_cycles``). No gatesim run has been made
+yet, since it needs the final netlist, so these names are those the sign-off command gives its logs and are still to be
+seen.
+
+Bad inputs
+----------
+
+``make check-cases-checks`` reads the case table ``tests/cases/checks/cases.tsv``. Each row runs one check in a folder of
+its own under ``build/checks/cases/`` and names the text its log must show. A bad case must fail, and a clean case must
+pass, so that the bad cases of the scan checks fail for their fault alone. ``CHECKS_ONLY`` picks rows by name.
+
+The bad netlists are made by two scripts. ``tests/cases/checks/scan_netlist.py`` writes a small netlist with the ports of
+``uoc`` and eight chains of three or four flops, one of them through a lockup latch into ``ring_clk`` and one through an
+inverter, with a fault chosen by name. ``tests/cases/checks/netlist_edit.py`` changes one instance of the netlist under
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - case
+     - bad input
+     - verdict seen
+   * - ``sram_loaded_address``
+     - 600 fF on the net driving ``addr_in[2]`` of op-slot macro 5 (``sram_pins_loaded_address.tcl``). The net reaches
+       the same pin of several macros
+     - FAIL, into -150.0 ps at ``u_slot_ram_15`` ``addr_in[2]``, 94 pins under 30 ps (82 s)
+   * - ``slvt_swapped``
+     - every RVT logic cell swapped to its SLVT twin (``slvt_swapped.tcl``)
+     - FAIL, SLVT 79.1% (4 s)
+   * - ``scan_chains_fork``
+     - chain 3 takes its second flop's ``SI`` from chain 2
+     - FAIL, a flop on chains 2 and 3, chain 3 from ``scan_in[2]``, a flop on no chain
+   * - ``scan_chains_no_lockup``
+     - chain 7 goes from ``clk`` to ``ring_clk`` without its latch
+     - FAIL, change of domain without a lockup latch
+   * - ``scan_chains_first_stage_last``
+     - chain 2 ends on a synchronizer's first stage
+     - FAIL, chain 2 ends on the first stage
+   * - ``scan_chains_long``
+     - chain 0 holds 1,001 flops
+     - FAIL, over 1000
+   * - ``scan_chains_crossed``
+     - ``scan_in[1]`` and ``scan_in[6]`` feed each other's chains
+     - FAIL, chains 1 and 6 run from the wrong ``scan_in``
+   * - ``scan_shift_tied_enable``
+     - one flop of chain 5 has ``SE`` tied low, which the trace does not see
+     - FAIL, 7 of 8 chains, chain 5 wrong from its first checked bit (1 s)
+   * - ``reset_held_fetch_ready``
+     - the flop behind ``fetch_ready`` takes its ``D`` from its own ``QN``, so it never leaves its unknown start
+     - FAIL, ``fetch_ready`` unknown in 666 of 806 samples (36 s)
+   * - ``march_stuck_write_data``
+     - bit 7 of ``wd_in`` of op-slot macro 3 tied low
+     - FAIL, ``BENCH FAIL`` at cycle 5,413 in the clean run with fail bit 3 of ``FAIL_SLOT_LOW`` set (22 min)
+
+The clean small netlist passes both scan checks (``scan_chains_clean`` and ``scan_shift_clean``). The scan chain cases
+take under a second each.
+
+Results
+-------
+
+On the stand-ins, at this revision. The stitched netlist is ``build/flow/scan.v`` and the database is the placed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 12 12
+
+   * - check
+     - result
+     - input
+     - time
+   * - ``check-sram-pins``
+     - FAIL, into -1.9 ps at ``u_tag_ram_1`` ``addr_in[3]``, out of -9.2 ps at ``u_tag_ram_0`` ``rd_out[92]``, 86 of
+       3,248 pins under 30 ps, 32 untimed
+     - place.odb
+     - 1.5 min
+   * - ``check-slvt``
+     - PASS, 5.8% (4,099 of 70,264 cells)
+     - place.odb
+     - 2 s
+   * - ``check-scan-chains``
+     - PASS, 8 chains, 7,327 scan flops, longest 916. Chains 4 and 5 go from ``clk`` to ``ring_clk`` through
+       ``scan_lockup_4`` and ``scan_lockup_5``, and chain 7 (915 flops) reaches ``scan_out`` inverted
+     - scan.v
+     - 10 s
+   * - ``check-scan-shift``
+     - PASS, 8 of 8 chains in 1,172 shift cycles
+     - scan.v
+     - 2.2 min
+   * - ``check-reset-state``
+     - PASS, no unknown control output in 364 core and 76 ring samples
+     - scan.v
+     - 40 s
+   * - ``check-march``
+     - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
+     - scan.v
+     - 28 min
+
+Most of the time of the SRAM check is the start, 50 s to load the libraries and the database and 40 s for the first
+timing update. The shift spends 10 s compiling and the rest simulating about 1,170 cycles of a netlist of 79,000
+instances (8,500 of them taps), about 10 cycles a second. The reset run simulates about 430 core cycles.
+
+The March check spends 21 minutes building and 7 running the 26,850 core cycles of ``test=bist``, about 60 cycles a
+second. The build is dominated by the compile of the bench's main process, which Verilator writes as one function of
+about 340,000 lines. Its bad case builds again and stops after the first March pass, 22 minutes in all.
+``make check-cases-checks`` therefore takes about 27 minutes, and about 4 without the March case
+(``CHECKS_ONLY='^(sram|slvt|scan|reset)'``).
+
+Open items
+----------
+
+- The SRAM check misses on the placed design: 86 pins are under 30 ps, the worst -1.9 ps into and -9.2 ps out of the
+  macros. This is the open placement result, not a fault of the check.
+- Every check has run only on stand-ins. The clock tree, the routed database, ``final.v`` and ``final.spef`` do not exist
+  yet. With a clock tree the zero-delay clock buffers reach the simulations, which the 10 ps clock-to-output delay is
+  there for.
+- The reset check starts every flop and memory at X and so cannot find a state that only some start values reach. It
+  drives one short stream, not the bench's runs.
+- The shift bench clocks both domains in phase. It does not test the lockup latch against a skew between ``clk`` and
+  ``ring_clk``, which is for timing in the shift mode.
+- The output pins of the macros are searched one by one at SS only where their slack over both corners is low, and the
+  reported worst is exact only among those searched.
+- The March check overlaps the sign-off command's gatesim, which runs the same bench run on the final netlist with cell
+  models of its own. Ours adds the cycle limit and the kit's models, at 28 minutes a run.
+- The bad netlists of the reset and March cases are edits of the netlist under check. They need a flop behind
+  ``fetch_ready`` and the instance ``u_line_cache.u_slot_ram_03.u_macro``, and the case target stops if either is gone.
