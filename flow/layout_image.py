@@ -2,6 +2,7 @@ import os
 import pya
 
 build = os.environ.get("FLOW_BUILD", "build/flow")
+stage = os.environ.get("IMAGE_STAGE", "place")
 lef_folder = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 lef_names = [
     "asap7_tech_1x_201209.lef",
@@ -17,14 +18,18 @@ options.lefdef_config.lef_files = [lef_folder + name for name in lef_names]
 options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
-view.load_layout(build + "/place.def", options, True)
+view.load_layout("%s/%s.def" % (build, stage), options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 
 # SUPPLY AND UPPER LAYERS
-# The M5 to M9 straps cover the whole block, so they are hidden to show cells and macros.
-upper = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+# The M5 to M9 straps cover the whole block, so they are hidden to show cells and macros. The routed
+# picture hides only the M8 and M9 mesh, so the signal wires show.
+if stage == "place":
+    upper = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+else:
+    upper = ("M8", "M9", "V7", "V8")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -32,4 +37,4 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.save_image("doc/images/placed.png", 1200, 640)
+view.save_image("doc/images/%s.png" % ("placed" if stage == "place" else "routed"), 1200, 640)

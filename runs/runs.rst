@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every run of the flow that decided something is listed here, newest last. Slacks are at SS (setup) and FF (hold) with ideal
-clocks before the clock tree, 5% derates and the specification's uncertainty. Areas are standard-cell area without macros.
+Every run of the flow that decided something is listed here, newest last. Slacks are at SS (setup) and FF (hold), with ideal
+clocks before the clock tree and propagated after it, 5% derates and the specification's uncertainty. Areas are standard-cell
+area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +79,23 @@ clocks before the clock tree, 5% derates and the specification's uncertainty. Ar
      - not routed
      - 8,810
      - P5, the committed RTL placed by the CI flow
+   * - R1
+     - 8b2c761
+     - global route
+     - +5.8
+     - 0
+     - +9.5
+     - 0 with 0.10 above M2
+     - stopped in the first pass
+     - 9,282
+     - R1, the P5 placement through scan, clock tree and routing
+   * - P6
+     - 612e74c
+     - placement
+     - -3.4
+     - -14
+     - +10.8
+     - not routed
+     - not routed
+     - 8,781
+     - R2, the new RTL and the 24 um lookup channel to GDS
