@@ -5,9 +5,12 @@ SHELL := /bin/bash
 CONFIG := signoff/uoc.toml
 
 # FUNCTION
-.PHONY: bench mutants early ci
+.PHONY: bench coverage mutants early ci
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
@@ -33,7 +36,7 @@ signoff:
 
 # CI
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb

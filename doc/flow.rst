@@ -70,7 +70,7 @@ Until the chains are stitched, each scan input takes its own flop's output, so e
   flop and no chain ends on it.
 - The four reset synchronizer flops have an asynchronous reset, have no scan twin and are on no chain.
 
-Results of run R1:
+Results of run R2, from ``make check-scan-chains`` on the stitched netlist:
 
 .. list-table::
    :header-rows: 1
@@ -78,20 +78,18 @@ Results of run R1:
    * - chain
      - flops
      - domains
-   * - 0 to 3, 6
-     - 916 each
+   * - 0, 1, 2, 6
+     - 918 each
      - ``clk``
-   * - 4
-     - 916 (907 core, 9 ring)
-     - ``clk``, lockup latch, ``ring_clk``
-   * - 5
-     - 916 (879 core, 37 ring)
+   * - 3, 4, 5
+     - 918 each
      - ``clk``, lockup latch, ``ring_clk``
    * - 7
-     - 915
+     - 916
      - ``clk``
 
-Chain 2 holds a synchronizer pair. 7,327 scan flops lie on the chains, against the limit of 1,000 a chain.
+7,342 scan flops lie on the chains, against the limit of 1,000 a chain. No chain is inverted at its scan output, since
+each holds an even number of stages.
 
 ``buffer_ports`` leaves out inputs under case analysis, so the scan stage buffers ``scan_en`` and ``test_mode`` itself.
 ``repair_design`` then built the ``scan_en`` net of 7,327 loads as a string of 14 large buffers, about 1.3 ns at SS. That
@@ -108,7 +106,7 @@ Clock trees
 - ``ring_clk`` gets its own small tree.
 - Global routing keeps the clock on M4 to M7.
 
-``flow/clock_report.tcl`` reports the arrival of the rising edge at every sink, late at SS and early at FF. In run R1:
+``flow/clock_report.tcl`` reports the arrival of the rising edge at every sink, late at SS and early at FF. In run R2:
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +117,22 @@ Clock trees
      - SS skew (ps)
      - FF early, min to max (ps)
    * - ``clk`` flops
-     - 7,284
-     - 331.3 to 368.4
-     - 37.1
-     - 166.2 to 194.3
+     - 7,300
+     - 342.6 to 389.2
+     - 46.6
+     - 170.8 to 204.2
    * - ``clk`` macros
      - 18
-     - 349.5 to 374.3
-     - 24.8
-     - 175.2 to 197.4
+     - 365.1 to 387.1
+     - 22.0
+     - 181.7 to 205.4
    * - ``ring_clk`` flops
      - 49
-     - 103.5 to 111.5
-     - 8.0
-     - 47.9 to 54.2
+     - 98.8 to 104.4
+     - 5.6
+     - 45.9 to 49.9
 
-The macros' mean arrival is 17 ps after the flops'. The tree holds 979 buffers, 961 from the builder and 18 for the
+The macros' mean arrival is 18 ps after the flops'. The tree holds 981 buffers, 963 from the builder and 18 for the
 macros.
 
 Routing
@@ -144,8 +142,8 @@ Routing
   over the block.
 - With the kit's 0.25 adjustment on every layer, the first global route overflowed by up to four tracks a cell at the
   pin edge of the tag macros, at 19% usage overall. M3 to M7 now take 0.10 and M2 keeps 0.25 for pin access. A region
-  adjustment over the lookup channel made it worse (1,244 overflows). The lookup channel is widened from 12 to 24 um for
-  the next layout, which treats the cause.
+  adjustment over the lookup channel made it worse (1,244 overflows). The lookup channel was then widened from 12 to
+  24 um, which treats the cause. Run R2 routed globally with four extra iterations and no overflow.
 - The kit's technology LEF has no antenna rules and its library no diode, so ``check_antennas`` finds nothing to repair.
   It runs after global and detailed routing, so that a change of kit shows there.
 

@@ -8,7 +8,8 @@ of the op stream, written from the interface note alone. The bench sees the desi
 DPI, writes no file and reaches into no instance.
 
 Each run is chosen with ``+test=NAME`` and ends with the line ``BENCH PASS``. The first failed check prints
-``BENCH FAIL`` with the test, the cycle and the reason, raises ``$error`` and stops the run.
+``BENCH FAIL`` with the test, the cycle and the reason, raises ``$error`` and stops the run. ``+seed=N`` draws other
+code and traffic, and ``+trace`` prints every window, redirect and bundle that the bench samples.
 
 Structure
 ---------
@@ -62,10 +63,17 @@ asks the model for the op there. It checks the following at every edge outside c
   bundle sent again appears as a wrong op, because the runs redirect to a PC other than the bundle's.
 - Every op taken is the model's next op, at ``uop_pc`` for slot 0 and at the previous slot's PC plus its length for the
   others, with all 64 bits equal. No op follows a fetch-fault op or the end of a stream that ended in a window with
-  ``fetch_end`` below 15.
+  ``fetch_end`` below 15, except where a run names the segments that may follow in stream mode (below).
 - Where the instruction cache sends segments, each segment is a stream that ends at its last window, so a 32-bit
   instruction cut off there makes no op. Once the model has no op left in a segment, the next op must be the first
   op of the next segment. A bundle may hold ops of two segments only where they are consecutive in address.
+- A run may also give the scoreboard segments that the instruction cache does not send, or an earlier end for the
+  stream. The first covers a replay that runs on into cached lines of the next segment, the second a stream mode that
+  stops after a line ending in a jump.
+
+During the reset windows the bench judges no output before the reset has acted. Both resets start high at power-up and
+fall a tenth of a period later, so that their synchronizers see a falling edge whatever state the flops start in, and
+the bench drives every input to a known value at time 0. Its own variables all have initial values.
 
 A stream may stop early, so the scoreboard never asks for more ops by itself. The runs ask for them where the interface
 note requires delivery, each with a time limit. Hit latency is counted in edges from the redirect edge to the edge that
@@ -104,7 +112,10 @@ Reference model
 
 Random code draws its AMO words from all ten AMO functions and lr, and about one illegal word in four is an AMO or
 SYSTEM word one field away from a legal one: another funct5, lr with ``rs2`` not 0, a legal function under funct3 0, 1
-or 4 to 7, sfence.vma with ``rd`` not 0, or a funct3 0 word that is not ecall, ebreak, sret, mret or wfi.
+or 4 to 7, sfence.vma with ``rd`` not 0, or a funct3 0 word that is not ecall, ebreak, sret, mret or wfi. Its OP-IMM-32
+words include slliw, srliw and sraiw, its OP-32 M words include mulw, and its illegal OP and OP-32 words include
+funct7 0000010. One compressed parcel in fifty of mixed code is ``c.ebreak``, which a random parcel hits once in 65,536
+draws.
 
 The corner encodings are directed code for the decoders. They hold 89 words.
 
@@ -156,27 +167,34 @@ Runs
    * - ``mixed_code``
      - every fusion kind in 16- and 32-bit forms, a pair as the eighth op of a line and after eight ops, pairs across a
        window edge that fuse and that do not, straddles, 2 KB of random mixed code, then a replay of every line,
-       redirects to the second of each pair, streams ending at ``fetch_end`` 3, 8 and 9, five one-window streams
-       ending at ``fetch_end`` 1 to 13, and random redirects
-     - the stream ending early delivers every op up to its end and nothing after, a straddle whose first half is
+       redirects to the second of each pair, streams from each of the 16 parcels of a block of 32-bit words whose
+       every parcel has its low bits at 11, the first an illegal OP-32 word, streams ending at ``fetch_end`` 3, 8 and
+       9, five one-window streams ending at ``fetch_end`` 1 to 13, and random redirects
+     - a parcel before ``fetch_start`` never makes the first parcel the second half of an instruction, the stream
+       ending early delivers every op up to its end and nothing after, a straddle whose first half is
        the last valid parcel makes no op, and the line of a one-window stream hits afterwards
    * - ``redirects``
      - redirects while idle, in build mode, in stream mode, with a bundle stalled, right after a line is completed,
        into a cached region whose third line is not cached, while a bundle is taken, on three edges in a row, eight
-       chains of eight stream breaks without a redirect, and 2,500 cycles of random redirects and flushes
+       chains of eight stream breaks without a redirect, the last started in stream mode over two blocks whose
+       complete lines are each warmed from their own start, and 2,500 cycles of random redirects and flushes
      - the cached region with a gap delivers all 96 ops in order, at least one redirect met a bundle transfer, a
-       window transfer, a stalled bundle and a redirect on the edge before, each chain delivers exactly its ops, and
-       a replay from every line start of a chain stops at its segment's end
+       window transfer, a stalled bundle and a redirect on the edge before, each chain delivers exactly its ops, the
+       chain started in stream mode stops after its first cached line that ends in a jump where it has one, and a
+       replay from every line start of a chain stops at its segment's end or runs on only into the segments that
+       follow it in address
    * - ``backpressure``
      - ``uop_ready`` at 30%, every other cycle, one cycle in four, two in seven and held low for 60 cycles, in build
        mode and in stream mode, every on and off pattern up to four on and six off and six random rates in stream
        mode, ten streams over a region whose line n is not cached (n from 1 to 10) with rename stalled and windows
        sent at once, and at 50% and twelve on and off patterns over mixed code
-     - every stream delivers its ops within its limit, the missing line included
+     - every stream delivers its ops within its limit, the missing line included. Over mixed code a redirect that
+       hits may stop after a line that ends in a fused auipc/jalr, so the run waits for the ops up to the end of the
+       first such line at most
    * - ``core_reset``
      - core reset in mid-traffic with a ring read and a redirect during it, a redirect at the third edge after, a
-       window offered from the third edge, a core reset after a finished BIST with ``bist_start`` left high, and one
-       in mid-BIST
+       window offered from the third edge after a reset with ``test_mode`` high for four of its cycles, a core reset
+       after a finished BIST with ``bist_start`` left high, and one in mid-BIST
      - ``ID`` reads 0x55 during the reset, the window starts the stream at its ``fetch_start``, ``FAIL_SLOT_LOW``
        reads only the old copy or 0 across the reset, ``STATUS`` then reads done and aborted with no fail bit
    * - ``ring_reset``
@@ -191,18 +209,24 @@ Runs
        the clean run
    * - ``bist_traffic``
      - BIST started during a stream and during build mode with random redirects, ``cache_enable`` cleared and set
-       during a stream, and three BIST requests 0, 5 and 30 cycles into a stream held by rename
+       during a stream, three BIST requests 0, 5 and 30 cycles into a stream held by rename, and one while the read
+       of the last line of a stalled four-line stream waits alone. Through the end of five of the runs, one-block
+       streams of two compressed lines in every even set are decoded at full rate
      - lookups miss while BIST runs and after it ends, lookups miss with the cache disabled and for lines decoded
-       while it was, lines fill again once it is set, a clear and set in a row invalidates a cached line, and the
-       held stream delivers every op across the request
+       while it was, lines fill again once it is set, a clear and set in a row invalidates a cached line, the held
+       streams deliver every op across the request, and after each of the five runs a lookup of the checkerboard
+       tag entry misses in every even set
    * - ``fill_order``
-     - two compressed lines in one block with a redirect to a hit 0 to 7 cycles after the first, a line decoded
-       twice 0 to 7 cycles apart, a new line completed just before a hit that waits 40 cycles for ``uop_ready``,
-       eight lines in every set, four more regions of 64 lines with hits in between, then new code, a flush, and
-       two lines refilled in every set, one of them while a stalled hit or a stream holds the tag port
-     - an older line of the same set still hits, the line built twice hits, the line completed before the
-       stalled hit is filled, all 512 lines hit, the line most recently filled or hit in each set hits after the
-       next fill, both refilled lines hit with the new code, and all 640 other lines cached before the flush miss
+     - seven lines in seven ways of one set and then two lines completed back to back in that set, two compressed
+       lines in one block with a redirect to a hit 0 to 7 cycles after the first, a line decoded twice 0 to 7 cycles
+       apart, a new line completed just before a hit that waits 40 cycles for ``uop_ready``, eight lines in every
+       set, four more regions of 64 lines with hits in between, then new code, a flush, and two lines refilled in
+       every set, one of them while a stalled hit or a stream holds the tag port
+     - the first of the two back-to-back lines hits after the second has found the set full, an older line of the
+       same set still hits, the line built twice hits, the line completed before the stalled hit is filled, all
+       512 lines hit, the line most recently filled or hit in each set hits after the next fill, both refilled lines
+       hit with the new code, and all 640 other lines cached before the flush miss, looked up from blocks without
+       fetch access so that no lookup fills
    * - ``privilege``
      - user and supervisor fetches of supervisor-only, user-only and shared code in ASID 7, a machine fetch, ASID 8,
        and a straddle into a supervisor-only block
@@ -239,8 +263,9 @@ Sizes and margins
 - The fill-drop region of 4 KB gives about 200 lines over 64 sets, about 3 a set, and the compressed region adds 128
   lines, 2 a set. No line of a first pass is evicted before its replay, so every miss is a dropped fill.
 - Compressed code without jumps makes a line of eight ops every 16 bytes. At six ops a cycle a line ends every 1.33
-  cycles, the peak decode rate for which the interface note allows a third of the lines to be dropped. A fill takes two tag cycles and one line
-  waits in the buffer, so at most one line in three can find the buffer full, and the run fails above that.
+  cycles, the peak decode rate for which the interface note allows a third of the lines to be dropped. A fill takes
+  two tag cycles and one line waits in the buffer, so at most one line in three can find the buffer full, and the
+  run fails above that.
 - Random code has shorter lines after its jumps, which end faster than the fill engine can take them. Its drop rate
   is printed and not bounded.
 - The set regions of ``fill_order`` hold one straight line in each of the 64 sets, 2 KB each, and lie 4 KB apart.
@@ -258,6 +283,20 @@ Sizes and margins
   of the eight chains gets its own 2 KB of code. Each chain starts with a flushing redirect, so no line of an
   earlier chain can hold ops beyond the end of a segment of this one.
 - The corner encodings take 178 blocks, 5.7 KB, about 1,500 ops.
+- After the flush in ``fill_order`` each miss fills a line, and in a set that still held stale lines the fill would
+  evict one of them before its own lookup. The 640 lookups therefore go to blocks without fetch access, whose
+  fetch-fault op makes a line that is never cached, and a stale hit shows as a wrong op as well as by its latency.
+- A fill taken in the drain cycles at the end of BIST would write nothing, because the collars still own the macros,
+  and yet set its valid bit over March data. The bench cannot see those cycles, so it keeps lines coming through
+  the end of five BIST runs. Compressed code completes a line in about two of every three cycles, so each run offers
+  a line in the first drain cycle with a chance of about two in three, and five runs miss it with a chance of about
+  one in 250.
+- The last March element reads back the checkerboard, so every tag word of an even set is 0x5555 repeated. By the tag
+  entry of the plan that is PC[38:11] 0x5555555, start parcel 5, ASID 0x5555 and privilege 1, and a lookup of that
+  PC in the set with that context must miss. Odd sets read privilege 2, which no port uses, so we look up even sets
+  only and keep the decoded lines in even sets.
+- Six output slots, the 12-op queue and the eight-op line register hold 26 ops, so with rename stalled the fourth
+  line of a four-line stream waits in the read stage, the only hit left.
 
 Results
 -------
@@ -279,21 +318,97 @@ The runs were made with Verilator 5.046 against the RTL at the time of writing.
      - ``bist_cycles`` 5,206
    * - ``decode_random``
      - pass
-     - ``fill_drop_pct`` 31.25
+     - ``fill_drop_pct`` 29.76
    * - the other nine
      - pass
      -
 
-All twelve runs together took 5.8 s in the bench check, with between 500 and 29,000 core cycles each. On the
-mutation check's netlist build they take under 9 s of CPU time, and ``fill_order`` is the longest at 27,400 cycles
-and 2.2 s.
+All twelve runs together took 5.4 s in the bench check, with between 500 and 37,000 core cycles each.
+``bist_traffic`` is the longest at 36,500 cycles, since it decodes through the end of five BIST runs.
+
+Seeds
+~~~~~
+
+``redirects`` failed 14 of 30 seeds on the current RTL, for two faults of the bench. Both are fixed.
+
+- The chain that starts in stream mode warmed its first two blocks with one stream. Two lines that end in one window
+  can find the fill engine busy, so a line could be dropped, and the run also waited for ops after a cached line
+  ending in a jump, where stream mode stops (seeds 9, 12, 15, 17, 20, 27 and 30). Each complete line of the two
+  blocks is now warmed again from its own start, where it is always filled, and the run ends its expected stream
+  after the first of those lines that ends in a jump.
+- A replay from a line start of one segment ran on into the first line of the next segment where that segment starts
+  at the very next parcel (seeds 3, 4, 7, 8, 10, 25 and 26, for example seed 26 at cycle 945 with the op at
+  0x58015c). The interface note stops stream mode only after a line that ends in a jump, and the line that follows
+  holds the program's own ops at the next address, so we take this as allowed (see Assumptions). The scoreboard now
+  accepts those segments in a replay, and still fails an op past the last of them.
+
+A sweep of the other runs then found that ``backpressure`` failed 4 of 8 seeds. Over mixed code it waited for half
+the ops after a redirect, where a redirect that hits may stop after a line that ends in a fused auipc/jalr. It now
+waits for the ops up to the end of the first such line at most. With these changes seeds 1 to 30 of ``redirects`` and
+seeds 1 to 12 of every other run pass.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each bad design below is a patch to the RTL in ``tests/cases/bench/``, applied with ``patch -p1`` to a copy of the
+project. The clean RTL passes every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - patch
+     - change
+     - result
+   * - ``fill_order_flush_misses_set.patch``
+     - a flush leaves the valid bits of set 63
+     - ``fill_order`` fails at cycle 22,821 in the 640 stale-line lookups, where region 5 hits in set 63 and sends
+       an old op in place of the fetch-fault op. Before the lookups went to blocks without access, the misses of
+       earlier regions evicted the stale lines just ahead of their lookups, and this patch passed
+   * - ``fill_order_stale_merge.patch``
+     - a fill that waits for the tag port writes a word merged from the last tag read
+     - ``fill_order`` fails at cycle 711, where an older line of the same set misses after two fills into one block.
+       The refills after the flush are not reached
+   * - ``backpressure_queue_lane.patch``
+     - the queue writes ops from lane 0 of the line register instead of its head
+     - ``backpressure`` fails at cycle 67 in build mode at 30% ready, with a wrong op. The pattern sweeps are not
+       reached
+   * - ``bist_traffic_read_not_idle.patch``
+     - a line read that waits for the line register does not keep the cache busy
+     - ``bist_traffic`` fails at cycle 30,720, where the fourth line of the stalled stream arrives as March data.
+       The three earlier requests with hits waiting passed it, since their hit queue was never empty
+   * - ``bist_tag_compare_half.patch``
+     - the tag collars compare only the upper half of the read word
+     - ``bist`` fails at cycle 21,369 in the run with a stuck-at-0 in bit 1 of ``u_tag_ram_0``, where ``STATUS``
+       reads 0x01 and no fail bit is set
+
+The 640 stale-line misses, the BIST request with a hit waiting and the tag macro 0 fault runs are now seen to fail.
+Two checks are still unproven, the refills after the flush in ``fill_order`` and the ``uop_ready`` pattern sweeps in
+``backpressure``. The bad designs made for them are caught earlier in their runs.
+
+Coverage
+~~~~~~~~
+
+All twelve runs reach every line and branch of the RTL that is counted. One point is excluded, the default item of
+the BIST controller's state case, which no input reaches. The default item of the OP-32 funct7 case in the decoder
+needs an OP-32 word with a funct7 other than 0, 0100000 and 0000001. Random illegal 32-bit words hold one about once
+in 40, which the runs did not always draw, so the block of streams from every parcel starts with one.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off gate-level check ran all twelve runs on the synthesized netlist of the flow from three random starts
+and from all ones, and every run passed. Building the netlist bench took about 5 minutes, and each start of the
+twelve runs took about 80 s of CPU time, 155 s on the shared machine. The final netlist does not exist yet, so that
+half of the check is open.
 
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The bench catches 28 of the
-30 and 18 of the 20, where two of the control mutants are proved equivalent. The table gives the runs that catch the
-mutants that the earlier bench missed.
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL the bench
+catches 27 of the 30 and 19 of the 20, against bars of 26 and 14. Two of the four earlier survivors are now caught.
+The first-parcel mark of parcel 14 in the aligner was caught only by chance of the random chains, and the streams
+from every parcel of ``mixed_code`` now catch it on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +417,15 @@ mutants that the earlier bench missed.
    * - behaviour broken
      - run
      - check that fails
+   * - first-parcel mark of one parcel in the aligner stuck at 0
+     - ``mixed_code``
+     - the stream from that parcel takes it as the second half of the parcel before
+   * - forwarding of a pending valid bit into the fill set's valid register
+     - ``fill_order``
+     - the line filled into the last free way misses, because the fill right behind it took the same way
+   * - ``bist_hold`` low in the drain cycles at the end of BIST
+     - ``bist_traffic``
+     - the checkerboard entry of an even set hits and sends March data as ops
    * - sret, AMO funct5 and lr decode in one lane
      - ``redirects``, ``decode_random``
      - scoreboard on random code and corner encodings
@@ -323,36 +447,20 @@ mutants that the earlier bench missed.
 
 Four mutants survive.
 
-- The slot index of one output slot with bit 0 forced high. The index is wrong only where that slot reads the line
-  register from an odd head while the queue holds fewer than six ops. The queue takes every op of the line register
-  that fits, so the line register keeps ops only while the queue is nearly full, and no ``uop_ready`` pattern of
-  ``backpressure`` reached the case. We have not shown that it cannot be reached.
 - One bit of the BIST background of tag macro 0 inverted. The collar compares against the same changed pattern, and
-  March C- writes both values to every bit, so every stuck-at fault is still found. ``bist`` shows this for a
-  stuck-at-0 in bit 1 and a stuck-at-1 in bit 130. Only a pattern-sensitive fault would tell, and the macro models
-  inject stuck-at faults only.
-- ``expected_valid`` in the line register set in every cycle after a redirect. Its only effect is that a group at PC
-  0 is not taken as a stream break, and only the first group after a core reset can meet that with no op before it.
-  We take it as equivalent at the ports.
-- ``bist_hold`` low in the three drain cycles at the end of a BIST run. The macros still belong to BIST then, so a
-  fill in those cycles loses its tag and op writes, and its way keeps the March data under a set valid bit. A lookup
-  finds that way only if its tag fields equal the checkerboard, which no test can aim at from the interface note.
-  ``bist_traffic`` checks the stream across BIST requests 0, 5 and 30 cycles into a stall, which the earlier bench
-  did not, and this mutant passes it.
-
-On the RTL of commit 8b2c761 the draw changed with the RTL, and the check caught 29 of 30 and 17 of 20. Besides the tag
-macro 0 background bit, the line register's ``expected_valid`` and the drain-cycle ``bist_hold`` above, one new control
-mutant survives there: the forwarding of a pending valid bit into the fill set's valid register stuck off. No run fills a
-set in the cycle after a fill of the same set has written, so it is unchecked and open.
-
-``redirects`` passes with its default seed only. Over seeds 1 to 30 it failed 13 at QUEUE_DEPTH 12. Its stream-break chain
-that starts in stream mode can start at a line that ends in a JUMP op, and then waits for ops that the interface note stops
-after that line. The run must end its expected stream at the jump. Other seeds report an op delivered past the end of a
-stream, which has not been traced to the bench or the RTL. Both are open.
-
-Four of the newer checks have not yet been seen to fail on a bad design, so they are listed here as unproven: the 640
-stale-line misses and the two refills after the flush in ``fill_order``, the ``uop_ready`` pattern sweeps in
-``backpressure``, the BIST requests with hits waiting in ``bist_traffic``, and the two tag macro 0 fault runs in ``bist``.
+  March C- writes both values to every bit in each background, so every stuck-at fault is still found, and the
+  macro models inject stuck-at faults only. After the run every line is invalid, so the changed March data is never
+  read as a line either. Only a pattern-sensitive fault in the macro model would tell.
+- ``expected_valid`` in the line register set in every cycle after a redirect or reset. Its only effect is that the
+  first group after a core reset is not taken as a stream break when its PC is 0, and that group's PC and ops are the
+  same either way. We take it as equivalent at the ports.
+- ``expected_pc`` in the line register held at 0. Every group is then taken as a stream break, so bundles in build
+  mode end at group edges. The ops and PCs stay right, only fewer go out per bundle, and the interface note sets no
+  rate for build mode.
+- A constant of the pseudo-LRU update of a fill inverted in ``uoc_replacement``. We have not traced which tree bit it
+  sets. One wrong bit still leaves the other levels of the tree pointing away from the filled way, so the next fill
+  never takes it. The interface note guarantees only that the line most recently filled or hit stays, so we find no
+  test for it at the ports. It makes the policy less close to LRU.
 
 Assumptions
 -----------
@@ -374,6 +482,12 @@ Where the interface note leaves a point open, the bench takes the following view
   the break.
 - A segment sent after a stream that hit is decoded only once the stream has missed. The runs therefore start
   chains in build mode, or in stream mode over lines that end inside the first segment.
+- Stream mode stops only after a line that ends in a jump. After a line that ended where its stream ended it looks
+  up the next parcel, and where a cached line starts there it goes on. Those ops are the program's own at the next
+  address, so a replay that runs on into the segments that follow in address is allowed. The plan's "end-of-stream
+  flag" could also be read as stopping there, which the interface note does not say.
+- With ``test_mode`` high the reset pin drives the core domain directly, as the plan states, so the outputs stay low
+  while ``rst_n`` is low whatever ``test_mode`` does.
 
 Checks not made
 ---------------
@@ -389,5 +503,6 @@ Checks not made
   alternate between the tag macros.
 - That a redirect at the third edge after core reset is taken. The first window would start the same stream without
   it, so the run shows only that a window offered at the same edge is dropped.
-- That stream mode stops after a line ending in a jump. The bench allows it but does not require it.
+- That stream mode stops after a line ending in a jump, except in the chain that starts in stream mode. Elsewhere the
+  bench allows it but does not require it.
 - Scan, clock-domain crossings and the timing of ``fetch_ready`` from flops, which other checks cover.

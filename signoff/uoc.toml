@@ -69,3 +69,9 @@ reason = "the BIST done level enters the ring domain through the ring node's two
 scheme = "qualified"
 from = ["bist_aborted", "bist_fail"]
 reason = "held by the BIST controller while bist_done is high, and copied by the ring node on the rising edge of the synchronized done"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "uoc_bist_controller"
+text = ["default: begin"]
+reason = "the state register holds only the six codes of state_type, since reset and every transition load one of them, so no input reaches the default item of the state case"

@@ -96,8 +96,15 @@ package uoc_program_pkg;
       0: return encode_u(20'($urandom()), rd, OPCODE_LUI);
       1: return encode_u(20'($urandom()), rd, OPCODE_AUIPC);
       2: return encode_i({6'd0, 6'($urandom())}, any_register(), 3'd1, rd, OPCODE_OP_IMM);
-      3: return encode_i(any_immediate(), any_register(), 3'd0, rd, OPCODE_OP_IMM_32);
-      4: return encode_r(7'h01, any_register(), any_register(), 3'($urandom_range(4, 7)), rd, OPCODE_OP_32);
+      3: begin
+        case ($urandom_range(0, 3))
+          0: return encode_i({7'h00, 5'($urandom())}, any_register(), 3'd1, rd, OPCODE_OP_IMM_32);
+          1: return encode_i({7'($urandom_range(0, 1) * 32), 5'($urandom())}, any_register(), 3'd5, rd,
+                             OPCODE_OP_IMM_32);
+          default: return encode_i(any_immediate(), any_register(), 3'd0, rd, OPCODE_OP_IMM_32);
+        endcase
+      end
+      4: return encode_r(7'h01, any_register(), any_register(), pick3(0, 4, 5, 6, 7, 0), rd, OPCODE_OP_32);
       5: begin
         if ($urandom_range(0, 3) == 0) begin
           return encode_r({5'b00010, 2'($urandom())}, 5'd0, any_register(), 3'($urandom_range(2, 3)), rd, OPCODE_AMO);
@@ -156,7 +163,8 @@ package uoc_program_pkg;
       0: word = {25'($urandom()), 7'h0b};
       1: word = {25'($urandom()), 5'b11111, 2'b11};
       2: word = encode_i(any_immediate(), any_register(), 3'd7, any_register(), OPCODE_LOAD);
-      3: word = encode_r(7'h20, any_register(), any_register(), 3'd1, any_register(), OPCODE_OP);
+      3: word = encode_r($urandom_range(0, 1) == 0 ? 7'h20 : 7'h02, any_register(), any_register(), 3'd1, any_register(),
+                         $urandom_range(0, 1) == 0 ? OPCODE_OP : OPCODE_OP_32);
       4: word = encode_i(any_immediate(), any_register(), 3'd4, any_register(), OPCODE_SYSTEM);
       5: word = encode_r(7'b0000010, any_register(), any_register(), 3'($urandom()), any_register(), OPCODE_OP_FP);
       6: word = encode_i(any_immediate(), any_register(), 3'd1, any_register(), OPCODE_JALR);
@@ -235,6 +243,9 @@ package uoc_program_pkg;
   endfunction
 
   // COMPRESSED PARCELS
+  // A random parcel is c.ebreak once in 65,536 draws, so mixed code places it on purpose.
+  localparam bit [15:0] C_EBREAK = 16'h9002;
+
   function automatic bit [15:0] illegal16();
     case ($urandom_range(0, 6))
       0: return 16'h0000;
@@ -349,7 +360,7 @@ package uoc_program_pkg;
           pc += 39'd2;
         end
       end else if ($urandom_range(0, 99) < compressed_percent) begin
-        write16(pc, compressed(1'b0, 1'b0));
+        write16(pc, $urandom_range(0, 49) == 0 ? C_EBREAK : compressed(1'b0, 1'b0));
         pc += 39'd2;
       end else begin
         write32(pc, legal32());

@@ -32,6 +32,10 @@ module uoc_tb;
   localparam address_t CORNER_BASE     = 39'h00_005c_0000;
   localparam address_t SET_BASE        = 39'h00_0060_0000;
   localparam int       SET_REGIONS     = 12;
+  localparam address_t LAST_WAY_BASE   = 39'h00_0070_0000;
+  localparam address_t DRAIN_BASE      = 39'h00_0080_0000;
+  localparam address_t LONE_BASE       = 39'h00_0090_0000;
+  localparam int       DRAIN_REGIONS   = 16;
 
   // A stream that the instruction cache starts without a redirect, after the window of the one before
   typedef struct {
@@ -42,8 +46,8 @@ module uoc_tb;
   } segment_t;
 
   // CLOCKS AND RESETS
-  real   period_ns;
-  real   tick_ns;
+  real   period_ns = 1.06667;
+  real   tick_ns = 0.106667;
   string test_name;
   logic  clk;
   logic  ring_clk;
@@ -115,6 +119,7 @@ module uoc_tb;
   int unsigned cycle = '0;
   int          watchdog_cycles = '0;
   bit          finished = '0;
+  bit          trace = '0;
 
   task automatic fail(string reason);
     if (!finished) begin
@@ -169,6 +174,8 @@ module uoc_tb;
   // SCOREBOARD STATE
   bit           stream_open = '0;
   segment_t     expect_follow[$];
+  segment_t     accept_follow[$];
+  address_t     accept_end = '0;
   address_t     expect_pc = '0;
   bit [1:0]     expect_priv = '0;
   address_t     expect_limit = '0;
@@ -195,7 +202,6 @@ module uoc_tb;
 
   // CLOCK GENERATION
   initial begin
-    period_ns = 1.06667;
     void'($value$plusargs("period_ns=%f", period_ns));
     tick_ns = period_ns / 10.0;
     clk = 1'b0;
@@ -382,8 +388,19 @@ module uoc_tb;
         end
       end
 
-      // BUNDLE TRANSFER
+      // TRACE
       bundle = sampled_valid[0] && sampled_ready;
+      if (trace && bundle) begin
+        $display("cycle %0d: bundle %06b at %h", cycle, sampled_valid, sampled_pc);
+      end
+      if (trace && sampled_window) begin
+        $display("cycle %0d: window %h, parcels %0d to %0d", cycle, {fetch_va, 5'd0}, fetch_start, fetch_end);
+      end
+      if (trace && sampled_redirect) begin
+        $display("cycle %0d: redirect to %h", cycle, sampled_target);
+      end
+
+      // BUNDLE TRANSFER
       if (bundle) begin
         check_bundle(sampled_valid, sampled_data, sampled_pc);
       end
@@ -419,6 +436,12 @@ module uoc_tb;
         icache_follow = follow_on;
         if (follow_on.size() != 0) begin
           expect_limit = icache_stop_block + 39'(2 * int'(icache_stop_end) + 2);
+        end else begin
+          expect_follow = accept_follow;
+        end
+        if (accept_end != 39'd0) begin
+          expect_limit = accept_end;
+          expect_follow.delete();
         end
         jump_pending = 1'b0;
         icache_active = 1'b1;
@@ -549,24 +572,25 @@ module uoc_tb;
       ring_low_edges = 0;
       ring_high_edges++;
     end
-    if ((!ring_rst_n && ring_low_edges >= 2) || (ring_rst_n && ring_high_edges <= 3)) begin
-      if (ring_out_valid !== 1'b0) begin
+    // The node's flops take the reset at the first edge, so nothing is judged at that edge.
+    if (!ring_rst_n || ring_high_edges <= 3) begin
+      if ((ring_rst_n || ring_low_edges >= 2) && ring_out_valid !== 1'b0) begin
         fail("ring_out_valid is high in ring reset");
       end
       ring_bytes.delete();
-    end else if (ring_rst_n && ring_high_edges >= 5) begin
-      if (ring_out_valid !== ring_in_before) begin
+    end else begin
+      if (ring_high_edges >= 5 && ring_out_valid !== ring_in_before) begin
         fail("a ring byte did not leave one ring_clk cycle after it arrived");
       end
-    end
-    if (ring_out_valid === 1'b1) begin
-      ring_bytes.push_back(ring_out);
-    end else if (ring_bytes.size() != 0) begin
-      if (ring_bytes.size() != 3) begin
-        fail($sformatf("ring packet of %0d bytes", ring_bytes.size()));
+      if (ring_out_valid === 1'b1) begin
+        ring_bytes.push_back(ring_out);
+      end else if (ring_bytes.size() != 0) begin
+        if (ring_bytes.size() != 3) begin
+          fail($sformatf("ring packet of %0d bytes", ring_bytes.size()));
+        end
+        ring_packets.push_back({ring_bytes[0], ring_bytes[1], ring_bytes[2]});
+        ring_bytes.delete();
       end
-      ring_packets.push_back({ring_bytes[0], ring_bytes[1], ring_bytes[2]});
-      ring_bytes.delete();
     end
     ring_in_before = ring_in_valid;
   end
@@ -765,6 +789,22 @@ module uoc_tb;
     return ops.size();
   endfunction
 
+  // Ops that a redirect to start must deliver, up to count. Where the target hits, stream mode may stop after the
+  // first line that ends in a jump, and build mode goes on past it.
+  function automatic int required_ops(address_t start, address_t limit, int count);
+    line_queue_t found;
+    int          total;
+    found = lines(start, stream_priv, 100000, limit);
+    total = 0;
+    foreach (found[i]) begin
+      total += found[i].count;
+      if (found[i].jump || total >= count) begin
+        break;
+      end
+    end
+    return total < count ? total : count;
+  endfunction
+
   // STREAM BREAKS
   function automatic segment_t segment(address_t start, address_t last_block, bit [3:0] last_parcel);
     segment_t result;
@@ -802,19 +842,26 @@ module uoc_tb;
     end
   endfunction
 
-  task automatic run_breaks(segment_t chain[$], bit flush, int stall, string what);
+  // A chain that starts in stream mode may stop after a cached line ending in a jump. stop is then the end of that
+  // line, and the scoreboard expects nothing after it.
+  task automatic run_breaks(segment_t chain[$], bit flush, int stall, string what, address_t stop = 39'd0);
     int total;
     total = 0;
     foreach (chain[i]) begin
       total += count_ops(chain[i].start, chain[i].limit);
     end
+    if (stop != 39'd0) begin
+      total = count_ops(chain[0].start, stop);
+    end
     stop_fetch(chain[0].last_block, chain[0].last_parcel);
     follow_on = chain[1:$];
+    accept_end = stop;
     if (stall > 0) begin
       ready_low = 1'b1;
     end
     redirect(chain[0].start, flush);
     follow_on.delete();
+    accept_end = 39'd0;
     if (stall > 0) begin
       step(stall);
       ready_low = 1'b0;
@@ -826,19 +873,40 @@ module uoc_tb;
     end
   endtask
 
-  // Each line ends where its stream ends, so a replay from any line start never runs into the next segment.
+  // Each line ends where its stream ends, so a replay from a line start stops at its segment's end. Stream mode stops
+  // only after a jump, though, so where the next segment starts at the very next parcel its first line is found and
+  // the replay runs on through it. The scoreboard accepts those segments after the one sent.
   task automatic replay_breaks(segment_t chain[$], string what);
     line_queue_t found;
     foreach (chain[i]) begin
       found = lines(chain[i].start, stream_priv, 100, chain[i].limit);
       stop_fetch(chain[i].last_block, chain[i].last_parcel);
+      accept_follow.delete();
+      for (int k = i + 1; k < chain.size() && chain[k].start == chain[k - 1].limit; k++) begin
+        accept_follow.push_back(chain[k]);
+      end
       foreach (found[j]) begin
         redirect(found[j].start);
         wait_ops(found[j].count, 300, $sformatf("%s, line at %h", what, found[j].start));
       end
     end
+    accept_follow.delete();
     wait_quiet(20);
   endtask
+
+  // End of the first complete line from start that ends in a jump before cached_end, or 0 where there is none
+  function automatic address_t jump_stop(address_t start, address_t cached_end);
+    line_queue_t found;
+    op_queue_t   ops;
+    found = lines(start, stream_priv, 100, cached_end);
+    foreach (found[i]) begin
+      if (found[i].jump) begin
+        ops = stream(found[i].start, stream_priv, found[i].count, cached_end);
+        return ops[ops.size() - 1].pc + 39'(ops[ops.size() - 1].length);
+      end
+    end
+    return 39'd0;
+  endfunction
 
   // SETS AND WAYS
   // Region r holds one straight line in every set, and regions lie 4 KB apart, so that a stream running off the
@@ -886,6 +954,65 @@ module uoc_tb;
     ring_read(REGISTER_FAIL_TAG, tag);
     ring_write(REGISTER_CONTROL, 8'h01);
     poll_done(1'b0, cycle, cleared);
+  endtask
+
+  // Region r of one-block streams, one in each even set, each block two lines of eight c.li
+  function automatic void plan_drain(int region, output segment_t blocks[$]);
+    address_t block;
+    blocks.delete();
+    for (int set = 0; set < 64; set += 2) begin
+      block = DRAIN_BASE + 39'(region * 4096) + 39'(32 * set);
+      for (int i = 0; i < 16; i++) begin
+        write16(block + 39'(2 * i), {3'b010, 1'($urandom()), 5'($urandom_range(1, 31)), 5'($urandom()), 2'b01});
+      end
+      blocks.push_back(segment(block, block, 4'd15));
+    end
+  endfunction
+
+  // Decodes streams of complete lines in even sets until bist_done reads 1, so that some line is offered in the
+  // cycles around the end of the run, whatever their timing. The macros still hold March data in the drain
+  // cycles, and a fill then would set a valid bit over the checkerboard.
+  task automatic decode_until_done(output bit [7:0] status);
+    bit       done_seen;
+    int       iteration;
+    segment_t blocks[$];
+    done_seen = 1'b0;
+    iteration = 0;
+    ready_random(100);
+    fetch_rate(0, 0);
+    fork
+      begin
+        poll_done(1'b1, cycle, status);
+        done_seen = 1'b1;
+      end
+      while (!done_seen) begin
+        plan_drain(iteration % DRAIN_REGIONS, blocks);
+        stop_fetch(blocks[0].last_block);
+        follow_on = blocks[1:$];
+        redirect(blocks[0].start);
+        follow_on.delete();
+        wait_ops(16 * blocks.size(), 2000, "streams decoded at the end of BIST");
+        iteration++;
+      end
+    join
+  endtask
+
+  // A way left valid over March data holds the checkerboard. In an even set every field of its tag entry reads
+  // 0101, so the start PC has 0x5555555 above the set and parcel 5, ASID 0x5555 and supervisor privilege.
+  task automatic expect_no_checkerboard(string what);
+    address_t  pc;
+    bit [15:0] asid;
+    bit [1:0]  priv;
+    asid = stream_asid;
+    priv = stream_priv;
+    set_context(16'h5555, 2'd1);
+    for (int set = 0; set < 64; set += 2) begin
+      pc = {28'h555_5555, 6'(set), 4'h5, 1'b0};
+      stop_fetch(pc);
+      expect_miss(pc, $sformatf("%s, checkerboard entry of set %0d", what, set));
+    end
+    wait_quiet(10);
+    set_context(asid, priv);
   endtask
 
   task automatic check_bist(string what, bit [7:0] status, bit [7:0] low, bit [7:0] high, bit [7:0] tag,
@@ -1033,6 +1160,33 @@ module uoc_tb;
       targets.push_back(seconds[i]);
     end
 
+    // Streams from every parcel of a block
+    // Two regions of two blocks of 32-bit words, in the first from parcel 0 and in the second from parcel 1 between
+    // two c.nop, so that from each start parcel one region has the first half of a 32-bit instruction just before
+    // it, which the block must ignore. Both halves of every word have their low bits at 11, since rs1 ends in 11.
+    // The first word is an OP-32 word whose funct7 no rule allows.
+    for (int region = 0; region < 2; region++) begin
+      pc = SPARE_BASE + 39'h800 + 39'(64 * region);
+      write16(pc, FILLER_PARCEL);
+      write16(pc + 39'd62, FILLER_PARCEL);
+      for (int i = 0; i < 16 - region; i++) begin
+        write32(pc + 39'(2 * region + 4 * i),
+                encode_i(any_immediate(), {3'($urandom()), 2'b11}, 3'd0, 5'($urandom()), OPCODE_OP_IMM));
+      end
+    end
+    pc = SPARE_BASE + 39'h800;
+    write32(pc, encode_r(7'h02, 5'($urandom()), {3'($urandom()), 2'b11}, 3'($urandom()), 5'($urandom()), OPCODE_OP_32));
+    for (int region = 0; region < 2; region++) begin
+      pc = SPARE_BASE + 39'h800 + 39'(64 * region);
+      stop_fetch(pc + 39'd32);
+      for (int p = 0; p < 16; p++) begin
+        total = count_ops(pc + 39'(2 * p), pc + 39'd64);
+        redirect(pc + 39'(2 * p));
+        wait_ops(required_ops(pc + 39'(2 * p), pc + 39'd64, total), 400, $sformatf("stream from parcel %0d", p));
+        wait_quiet(10);
+      end
+    end
+
     // Streams ending early
     pc = SPARE_BASE;
     for (int i = 0; i < 16; i++) begin
@@ -1077,10 +1231,11 @@ module uoc_tb;
   endtask
 
   task automatic test_redirects();
-    segment_t chain[$];
-    address_t line_start;
-    int       latency;
-    int       previous;
+    segment_t    chain[$];
+    line_queue_t found;
+    address_t    line_start;
+    int          latency;
+    int          previous;
     set_context(16'd3, 2'd1);
     write_straight(STRAIGHT_BASE, 64);
     write_straight(SPARE_BASE, 64);
@@ -1196,11 +1351,20 @@ module uoc_tb;
         default: ready_random(60);
       endcase
       if (state == 7) begin
-        // The first two blocks hit, so the stream misses inside the first segment
+        // The first two blocks hit, so the stream misses inside the first segment, unless one of their lines ends in a
+        // jump and stream mode stops there. Lines that end in one window may be dropped, so each complete line is
+        // warmed again from its own start, where it completes with the fill engine free and is always filled.
         stop_fetch(chain[0].start + 39'd32);
         warm(chain[0].start, 1, 1'b1);
+        found = lines(chain[0].start, stream_priv, 100, {chain[0].start[38:5], 5'd0} + 39'd64);
+        foreach (found[k]) begin
+          if (found[k].count == 8 || found[k].jump) begin
+            warm(found[k].start, found[k].count);
+          end
+        end
         wait_quiet(10);
-        run_breaks(chain, 1'b0, 0, "stream breaks after stream mode");
+        run_breaks(chain, 1'b0, 0, "stream breaks after stream mode",
+                   jump_stop(chain[0].start, {chain[0].start[38:5], 5'd0} + 39'd64));
       end else begin
         run_breaks(chain, 1'b1, state == 4 || state == 5 ? 30 + 10 * state : 0,
                    $sformatf("stream breaks in state %0d", state));
@@ -1315,7 +1479,8 @@ module uoc_tb;
       for (int off = 1; off <= 4; off++) begin
         ready_pattern(on, off);
         redirect(MIXED_BASE + 39'(2 * (on * 5 + off)));
-        wait_ops(count_ops(MIXED_BASE + 39'(2 * (on * 5 + off)), MIXED_BASE + 39'd480) / 2, 3000,
+        wait_ops(required_ops(MIXED_BASE + 39'(2 * (on * 5 + off)), MIXED_BASE + 39'd480,
+                              count_ops(MIXED_BASE + 39'(2 * (on * 5 + off)), MIXED_BASE + 39'd480) / 2), 3000,
                  $sformatf("mixed code, %0d cycles in %0d", on, on + off));
       end
     end
@@ -1382,9 +1547,19 @@ module uoc_tb;
     wait_ops(24, 300, "stream after a redirect at the first cycle out of reset");
 
     // Window right after reset
+    // test_mode is raised inside this reset, where the reset pin drives the core domain directly, so the outputs
+    // stay low as in any reset.
     traffic_on();
     step(200);
-    core_reset_pulse(8);
+    fork
+      core_reset_pulse(8);
+      begin
+        step(3);
+        test_mode = 1'b1;
+        step(4);
+        test_mode = 1'b0;
+      end
+    join
     quiet_branch_unit();
     icache_off();
     after_core_release();
@@ -1606,11 +1781,12 @@ module uoc_tb;
     expect_miss(STRAIGHT_BASE + 39'h100, "lookup while BIST runs");
     ready_random(60);
     wait_ops(100, 1000, "build path while BIST runs");
-    poll_done(1'b1, cycle, status);
+    decode_until_done(status);
     ring_read(REGISTER_FAIL_SLOT_LOW, low);
     ring_read(REGISTER_FAIL_SLOT_HIGH, high);
     ring_read(REGISTER_FAIL_TAG, tag);
     check_bist("BIST during a stream", status, low, high, tag, 24'd0);
+    expect_no_checkerboard("after BIST during a stream");
     ring_write(REGISTER_CONTROL, 8'h01);
     poll_done(1'b0, cycle, status);
     ready_random(100);
@@ -1666,11 +1842,12 @@ module uoc_tb;
       step(offsets[i]);
       ready_random(i % 2 == 0 ? 100 : 40);
       wait_ops(256 - 8 * i, 3000, $sformatf("stream across a BIST request, offset %0d", offsets[i]));
-      poll_done(1'b1, cycle, status);
+      decode_until_done(status);
       ring_read(REGISTER_FAIL_SLOT_LOW, low);
       ring_read(REGISTER_FAIL_SLOT_HIGH, high);
       ring_read(REGISTER_FAIL_TAG, tag);
       check_bist($sformatf("BIST with hits waiting, offset %0d", offsets[i]), status, low, high, tag, 24'd0);
+      expect_no_checkerboard($sformatf("after BIST with hits waiting, offset %0d", offsets[i]));
       ring_write(REGISTER_CONTROL, 8'h01);
       poll_done(1'b0, cycle, status);
       ready_random(100);
@@ -1678,6 +1855,29 @@ module uoc_tb;
       expect_miss(STRAIGHT_BASE + 39'(32 * i), "line cached before a BIST with hits waiting");
       wait_ops(64, 400, "stream after a BIST with hits waiting");
     end
+
+    // BIST request while a lone hit waits
+    // Four cached lines, the last ending in a jump, so the stream stops there. With rename stalled the output
+    // register, the queue and the line register hold 26 ops, and the fourth line's read waits with no hit behind it.
+    write_straight(LONE_BASE, 4);
+    write32(LONE_BASE + 39'd124, encode_j(21'd0, 5'd0));
+    stop_fetch(LONE_BASE + 39'd96);
+    warm(LONE_BASE, 32);
+    ready_low = 1'b1;
+    expect_hit(LONE_BASE, "stream of four lines held by rename");
+    step(20);
+    ring_write(REGISTER_CONTROL, 8'h03);
+    step(30);
+    ready_random(100);
+    wait_ops(32, 400, "stream across a BIST request with a lone hit waiting");
+    decode_until_done(status);
+    ring_read(REGISTER_FAIL_SLOT_LOW, low);
+    ring_read(REGISTER_FAIL_SLOT_HIGH, high);
+    ring_read(REGISTER_FAIL_TAG, tag);
+    check_bist("BIST with a lone hit waiting", status, low, high, tag, 24'd0);
+    expect_no_checkerboard("after BIST with a lone hit waiting");
+    ring_write(REGISTER_CONTROL, 8'h01);
+    poll_done(1'b0, cycle, status);
   endtask
 
   task automatic test_fill_order();
@@ -1685,6 +1885,30 @@ module uoc_tb;
     address_t    neighbour;
     line_queue_t found;
     set_context(16'd9, 2'd1);
+
+    // Two fills in a row into the last free way
+    // Seven one-block lines fill seven ways of set 0, each on its own. A block of two lines of eight c.li in the same
+    // set then completes its first line into the last free way and its second right behind it, so the engine takes
+    // the second as the first writes, and the second finds the set full. It must not evict the line just filled.
+    for (int r = 0; r < 7; r++) begin
+      write_straight(LAST_WAY_BASE + 39'(2048 * r), 1);
+    end
+    region = LAST_WAY_BASE + 39'(2048 * 7);
+    for (int i = 0; i < 16; i++) begin
+      write16(region + 39'(2 * i), {3'b010, 1'($urandom()), 5'($urandom_range(1, 31)), 5'($urandom()), 2'b01});
+    end
+    for (int r = 0; r < 7; r++) begin
+      stop_fetch(LAST_WAY_BASE + 39'(2048 * r));
+      warm(LAST_WAY_BASE + 39'(2048 * r), 8, r == 0);
+    end
+    stop_fetch(region);
+    redirect(region);
+    wait_ops(16, 200, "two lines into the last free way");
+    step(20);
+    expect_hit(region, "line filled into the last free way before a second fill");
+    wait_ops(8, 100, "line filled into the last free way");
+    wait_quiet(10);
+
     write_straight(STRAIGHT_BASE, 16);
     stop_fetch(STRAIGHT_BASE + 39'h1e0);
     warm(STRAIGHT_BASE, 128, 1'b1);
@@ -1813,6 +2037,14 @@ module uoc_tb;
     end
     check_region(0, "line refilled after a flush");
     check_region(1, "line filled while a hit or a stream held the tag port");
+
+    // A miss here would fill its set and could evict a stale line before its own lookup, so the other regions lose
+    // their fetch access first. Each miss then gives a fetch-fault op, whose line is never cached.
+    for (int r = 2; r < SET_REGIONS; r++) begin
+      for (int set = 0; set < 64; set++) begin
+        set_access(set_line(r, set), ACCESS_NONE);
+      end
+    end
     for (int r = 2; r < SET_REGIONS; r++) begin
       for (int set = 0; set < 64; set++) begin
         stop_fetch(set_line(r, set));
@@ -2030,20 +2262,37 @@ module uoc_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     for (int i = 0; i < test_name.len(); i++) begin
       seed = seed * 31 + int'(test_name[i]);
     end
     void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    tick_ns = period_ns / 10.0;
 
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // POWER-UP RESET
+    // Both resets start high and fall after a tenth of a period, so that their synchronizers see a falling edge
+    // whatever state the flops start in.
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'd0;
     ring_in = 8'd0;
     ring_in_valid = 1'b0;
     fetch_valid = 1'b0;
+    fetch_data = '0;
+    fetch_va = '0;
+    fetch_start = 4'd0;
+    fetch_end = 4'd15;
+    fetch_asid = 16'd0;
+    fetch_priv = 2'd0;
+    fetch_fault = 1'b0;
     redirect_valid = 1'b0;
+    redirect_pc = '0;
+    redirect_asid = 16'd0;
+    redirect_priv = 2'd0;
+    redirect_flush = 1'b0;
     uop_ready = 1'b0;
     watchdog_cycles = 60000;
     icache_latency = 2;
@@ -2052,7 +2301,10 @@ module uoc_tb;
     set_context(16'd1, 2'd1);
     clear_memory();
 
-    #(period_ns * 10.3);
+    #(tick_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(period_ns * 10.2);
     rst_n = 1'b1;
     #(20.7);
     ring_rst_n = 1'b1;
