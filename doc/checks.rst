@@ -11,8 +11,7 @@ stops, a log without its verdict line or a line the netlist reader does not know
 Normal operation
 ----------------
 
-The checks read the files that the flow leaves at its end. Until the flow gets there they read the newest stand-in, and
-each verdict line names the file it read.
+The checks read the files that the flow leaves at its end, and each verdict line names the file it read.
 
 .. list-table::
    :header-rows: 1

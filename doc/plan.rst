@@ -898,8 +898,8 @@ run to the ring read of the result.
 Measured
 ~~~~~~~~
 
-Each figure is entered with the run that made it. The runs are described in the Runs note, and bench B1 is the sign-off
-bench check at commit 8b2c761.
+Each figure is entered with the run that made it. The runs are described in the Runs note. Bench B1 is the sign-off
+bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, coverage and mutants at commit a46bb49.
 
 .. list-table::
    :header-rows: 1
@@ -911,56 +911,63 @@ bench check at commit 8b2c761.
      - run
    * - cells after synthesis
      - about 52,000
-     - 72,903 at QUEUE_DEPTH 12
-     - P1
+     - 72,903 at QUEUE_DEPTH 12 (73,341 at 612e74c)
+     - P1, P6
    * - flops after placement
      - at most 7,600
      - 7,364 at QUEUE_DEPTH 12
-     - P3
+     - P6
    * - core outline and utilization
      - 2:1 at 52%
-     - 298.9 x 149.0 um, 52.6%
-     - P2
-   * - tag loop slack, placed, SS
+     - 300.2 x 149.0 um core, 52.6% at floorplan
+     - P6
+   * - setup WNS at SS, placed, ideal clocks
+     - no worse than -53 ps
+     - -3.4 ps
+     - P6
+   * - tag loop slack, SS
      - 30 ps
-     - +46.7 ps
-     - P3
-   * - worst slack at an SRAM pin, func, SS, placed
+     - +17.9 ps placed, +6.0 ps at global route
+     - P6, R2
+   * - worst slack at an SRAM pin, func, SS
      - 30 ps
-     - +14.1 ps in, +28.2 ps out
-     - P3
+     - +17.9 ps in and -3.4 ps out placed, +6.0 and +5.3 ps at global route
+     - P6, R2
    * - setup and hold, all modes
      - met
-     - \-
-     - \-
+     - @SIGNOFF_SLACK@
+     - @SIGNOFF_RUN@
    * - SLVT share after routing
      - at most 32%
-     - \-
-     - \-
+     - 6.5% at global route
+     - R2
    * - ``hit_ops_per_cycle``
      - at least 6
      - 6.00
-     - bench B1
+     - bench B2
    * - ``hit_latency_cycles``
      - at most 6
      - 5
-     - bench B1
+     - bench B2
    * - ``bist_cycles``
      - at most 8,000
      - 5,206 (RTL)
-     - bench B1
+     - bench B2
    * - ``fill_drop_pct``
      - about 33 at most
-     - 25 on eight-op lines, 31.25 on random code
-     - bench B1
+     - 29.76 on random code
+     - bench B2
    * - longest scan chain
      - at most 1,000
-     - \-
-     - \-
+     - 918 of eight chains
+     - R2
    * - static IR drop
      - 2.5% per rail
-     - \-
-     - \-
+     - @IR@
+     - @SIGNOFF_RUN@
+
+The floorplan as built is 304.56 um wide, so M7 has 4,759 tracks and 1,587 of them are reserved, against the estimate of
+4,530 and 1,510 above.
 
 Risks
 -----

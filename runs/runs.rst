@@ -99,3 +99,13 @@ area without macros.
      - not routed
      - 8,781
      - R2, the new RTL and the 24 um lookup channel to GDS
+   * - R2
+     - 612e74c
+     - global route
+     - +4.1
+     - 0
+     - +10.0
+     - 0
+     - detailed routing running
+     - 9,294
+     - R2, the new RTL and the 24 um lookup channel to GDS

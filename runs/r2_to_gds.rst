@@ -1,0 +1,75 @@
+R2: the new RTL and the 24 um lookup channel to GDS
+===================================================
+
+Run R1 left two causes open. Placement of 8b2c761 missed by -64.6 ps at the hit compare, and the global route overflowed at
+the tag macro pins of the 12 um lookup channel. We changed both at once, since each needs the flow from synthesis again.
+
+- The RTL of 612e74c forms the next-PC candidates from flops a cycle ahead with one AND-OR after the hit, registers the way
+  valid bits and the fill set's pseudo-LRU row, and puts the slot address one mux after accept.
+- The floorplan widens the lookup channel to 24 um. The plan derives the width from the channel's exits.
+
+Placement (P6)
+--------------
+
+::
+
+    setup WNS -3.4 ps, TNS -14.2 ps at SS
+    hold WNS 10.8 ps at FF, ideal clocks
+    tag loop slack 17.9 ps
+    SRAM pins slack: into 17.9 ps, out of -3.4 ps, against 30.0 ps: MISSED
+    flops 7364, cells 69853, SLVT 6.7% of cells
+
+The same RTL in the 12 um channel placed at -24.8 ps with the tag loop at +5.3 ps, so the wider channel also shortened the
+tag paths. Setup is within the -53 ps wanted before the tree.
+
+Scan, clock tree and repair
+---------------------------
+
+Eight chains of 916 and 918 flops were stitched, three of them with a lockup latch. With the tree, setup read -56.1 ps on
+282 endpoints before repair and +5.9 ps after it, with 37 resized cells and 5 buffers. Hold repair added 2,135 buffers, most
+of them at the tag macros' write data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P6, placed
+     - R2, after the tree
+     - R2, global route
+   * - setup WNS at SS (ps)
+     - -3.4
+     - +5.9
+     - +4.1
+   * - setup TNS at SS (ps)
+     - -14
+     - 0
+     - 0
+   * - hold WNS at FF (ps)
+     - +10.8 (ideal clocks)
+     - +7.0
+     - +10.0
+   * - tag loop (ps, 30 needed)
+     - +17.9
+     - +6.0
+     - +6.0
+   * - into an SRAM pin (ps, 30 needed)
+     - +17.9
+     - +6.0
+     - +6.0
+   * - out of an SRAM pin (ps, 30 needed)
+     - -3.4
+     - +6.0
+     - +5.3
+   * - cells, SLVT share
+     - 69,853, 6.7%
+     - 73,908, 6.4%
+     - 74,100, 6.5%
+
+Repair stops at its 5 ps margin, so the tag loop and the SRAM pins sit there after the tree. The ECO stage takes them to
+30 ps by SLVT swaps on the routed database.
+
+Global route
+------------
+
+The route needed four extra iterations and ended with no overflow at 18.6% usage, with the 0.10 adjustment above M2 that
+R1 chose.
