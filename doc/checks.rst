@@ -220,7 +220,10 @@ take under a second each.
 Results
 -------
 
-On the stand-ins, at this revision. The stitched netlist is ``build/flow/scan.v`` and the database is the placed one.
+On the stand-ins of layout R2, since its detailed routing has not finished. The netlist is the global route's
+(``build/flow/global_route.v``, written from its database with the physical-only cells left out), which holds the scan
+chains, the clock trees and the hold buffers that the final netlist keeps. The database is the ECO stage run on the
+global route with placement estimates (``eco_preview.odb``), since no extraction exists without detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -231,31 +234,34 @@ On the stand-ins, at this revision. The stitched netlist is ``build/flow/scan.v`
      - input
      - time
    * - ``check-sram-pins``
-     - FAIL, into -1.9 ps at ``u_tag_ram_1`` ``addr_in[3]``, out of -9.2 ps at ``u_tag_ram_0`` ``rd_out[92]``, 86 of
+     - PASS, into 47.0 ps at ``u_tag_ram_1`` ``addr_in[2]``, out of 47.0 ps at ``u_tag_ram_0`` ``rd_out[154]``, 0 of
        3,248 pins under 30 ps, 32 untimed
-     - place.odb
+     - eco_preview.odb
      - 1.5 min
    * - ``check-slvt``
-     - PASS, 5.8% (4,099 of 70,264 cells)
-     - place.odb
+     - PASS, 6.8% (5,017 of 74,100 cells)
+     - eco_preview.odb
      - 2 s
    * - ``check-scan-chains``
-     - PASS, 8 chains, 7,327 scan flops, longest 916. Chains 4 and 5 go from ``clk`` to ``ring_clk`` through
-       ``scan_lockup_4`` and ``scan_lockup_5``, and chain 7 (915 flops) reaches ``scan_out`` inverted
-     - scan.v
+     - PASS, 8 chains, 7,342 scan flops, longest 918. Chains 3, 4 and 5 go from ``clk`` to ``ring_clk`` through a
+       lockup latch
+     - global_route.v
      - 10 s
    * - ``check-scan-shift``
-     - PASS, 8 of 8 chains in 1,172 shift cycles
-     - scan.v
-     - 2.2 min
+     - PASS, 8 of 8 chains in 1,174 shift cycles
+     - global_route.v
+     - 2.3 min
    * - ``check-reset-state``
      - PASS, no unknown control output in 364 core and 76 ring samples
-     - scan.v
-     - 40 s
+     - global_route.v
+     - 50 s
    * - ``check-march``
      - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
-     - scan.v
-     - 28 min
+     - global_route.v
+     - 23 min
+
+On the placed database of P5 the SRAM check failed, with 86 pins under 30 ps and the worst at -1.9 ps into and -9.2 ps
+out of the macros, as the flow's own summary did.
 
 Most of the time of the SRAM check is the start, 50 s to load the libraries and the database and 40 s for the first
 timing update. The shift spends 10 s compiling and the rest simulating about 1,170 cycles of a netlist of 79,000
@@ -270,11 +276,9 @@ about 340,000 lines. Its bad case builds again and stops after the first March p
 Open items
 ----------
 
-- The SRAM check misses on the placed design: 86 pins are under 30 ps, the worst -1.9 ps into and -9.2 ps out of the
-  macros. This is the open placement result, not a fault of the check.
-- Every check has run only on stand-ins. The clock tree, the routed database, ``final.v`` and ``final.spef`` do not exist
-  yet. With a clock tree the zero-delay clock buffers reach the simulations, which the 10 ps clock-to-output delay is
-  there for.
+- Every check has run only on stand-ins. The routed database, ``final.v`` and ``final.spef`` of R2 do not exist yet, so
+  the SRAM result rests on placement estimates. The netlist checks ran with the clock trees in, and the 10 ps
+  clock-to-output delay kept the zero-delay clock buffers from racing.
 - The reset check starts every flop and memory at X and so cannot find a state that only some start values reach. It
   drives one short stream, not the bench's runs.
 - The shift bench clocks both domains in phase. It does not test the lockup latch against a skew between ``clk`` and

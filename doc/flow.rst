@@ -63,9 +63,13 @@ Until the chains are stitched, each scan input takes its own flop's output, so e
 - The scan stage cuts the core into eight upright strips of equal flop count, one chain a strip. A chain runs north
   through the west half of its strip and back south through the east half, so both of its ends lie near the scan pins
   on the south edge.
-- A chain holds the core flops of its strip first and then the ring flops. Where it passes from ``clk`` to ``ring_clk``
-  a lockup latch follows the last core flop. The latch opens while ``clk`` is low, so a bit launched by that flop waits
-  half a shift cycle before the first ring flop takes it.
+- A chain holds the ring flops of its strip first and then the core flops, so every chain ends on a ``clk`` flop. The
+  last flop's output is also a functional net to ``scan_out``, which the constraints time against ``clk``. Where a chain
+  passes from ``ring_clk`` to ``clk`` a lockup latch follows the last ring flop. The latch opens while ``ring_clk`` is
+  low, so a bit launched by that flop waits half a shift cycle before the first core flop takes it.
+- Layout R2 was stitched in the opposite order, with the ring flops last. Its chains 3, 4 and 5 then ended on ``ring_clk``
+  flops, and the sign-off crossing check found those three outputs reaching ``scan_out`` against ``clk``. With the ring
+  flops first, the scan stage on the P6 placement (run S1) passed the structure and crossing checks.
 - Each synchronizer's first stage is followed in its chain by its own second stage, so the first stage feeds only that
   flop and no chain ends on it.
 - The four reset synchronizer flops have an asynchronous reset, have no scan twin and are on no chain.

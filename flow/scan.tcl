@@ -175,7 +175,7 @@ proc connect_si {instance net} {
     $si connect $net
 }
 
-set clock_net [$block findNet clk]
+set ring_clock_net [$block findNet ring_clk]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lindex $strips $chain]
@@ -188,14 +188,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend ring_units $unit
         }
     }
+    # The ring flops come first, so that every chain ends on a core flop. The last flop's output is also
+    # a functional net to scan_out, which the constraints time against clk.
     set order {}
-    foreach unit [u_route $core_units] {
+    foreach unit [u_route $ring_units] {
         lappend order {*}[lindex $unit 3]
     }
     if {[llength $core_units] && [llength $ring_units]} {
         lappend order LOCKUP
     }
-    foreach unit [u_route $ring_units] {
+    foreach unit [u_route $core_units] {
         lappend order {*}[lindex $unit 3]
     }
 
@@ -204,11 +206,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last NULL
     foreach name $order {
         if {$name eq "LOCKUP"} {
-            # The lockup latch opens while clk is low, so a bit launched by the last core flop is held
-            # for half a shift cycle before the first ring_clk flop takes it.
+            # The lockup latch opens while ring_clk is low, so a bit launched by the last ring flop is
+            # held for half a shift cycle before the first clk flop takes it.
             set latch [odb::dbInst_create $block [master_of $lockup_master] scan_lockup_$chain]
             [$latch findITerm D] connect $previous
-            [$latch findITerm CLK] connect $clock_net
+            [$latch findITerm CLK] connect $ring_clock_net
             set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
             [$latch findITerm Q] connect $previous
             place_near $latch {*}[centre $last]

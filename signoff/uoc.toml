@@ -3,9 +3,14 @@ design = "design.json"
 # The equivalence and gate-level checks of 73,000 cells outlast the default time-outs.
 patience = 4
 
+# A run on an earlier stage's database (-D stage=global_route) judges the netlist checks before
+# routing ends. Only the final database is sign-off.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 # MODES
