@@ -73,3 +73,59 @@ Global route
 
 The route needed four extra iterations and ended with no overflow at 18.6% usage, with the 0.10 adjustment above M2 that
 R1 chose.
+
+ECO preview
+-----------
+
+Without detailed routing there is no extraction, so we ran the ECO stage on the global route's database with placement
+estimates (``eco_preview.odb``) to see what it would do::
+
+    eco round 1: 37 paths under 33 ps, 181 cells swapped to SLVT, 36 kept for hold
+    setup WNS 9.9 ps, TNS 0.0 ps at SS
+    hold WNS 7.0 ps at FF
+    tag loop slack 49.3 ps
+    SRAM pins slack: into 49.3 ps, out of 46.6 ps, against 30.0 ps: met
+
+The own SRAM check agreed, with 0 of 3,248 pins under 30 ps, and the SLVT share rose from 6.5% to 6.8%.
+
+Sign-off checks before routing
+------------------------------
+
+The sign-off configuration takes the stage's database as a variable, so the netlist checks ran on the global route of
+R2 (``-D stage=global_route``). The netlist there holds the chains, both trees and the hold buffers that the final netlist
+keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - S2
+     - structure, crossings, gatesim
+     - structure and gatesim pass (all 12 runs on both netlists from three random starts and all ones, 562 s).
+       Crossings found three unlisted crossings: chains 3, 4 and 5 end on ``ring_clk`` flops, whose outputs reach
+       ``scan_out``, timed against ``clk``
+   * - S1
+     - structure, crossings, on the scan stage of P6 with the ring flops first in each chain
+     - both pass, apart from their pending rows, which the whole run needs
+   * - S3
+     - equiv, rtl
+     - started, not finished in this session
+
+The early sign-off run on the global route's database passed lock, placement (taps), exceptions, constrained and sdc.
+
+Detailed route
+--------------
+
+Detailed routing at eight threads has run since 17:19 with other jobs on the machine. The violations fell from 34,568
+after the first pass to 7,294 and then 5,798 after the next two, at 20 to 45 minutes a pass. It had not finished when this
+record was written, so the ECO on extracted parasitics, the GDS, the views of the routed block and the whole sign-off
+run are open.
+
+What went unchecked
+-------------------
+
+- Where the routing violations lie and of which rule, since the router reports them only at its end.
+- Timing with extracted parasitics in any mode.
+- The hold repair of the shift paths at sign-off, which the flow covers by timing them with ``scan_en`` free.
