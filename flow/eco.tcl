@@ -7,6 +7,12 @@ read_constraints flow/constraints/uoc_func.sdc
 set_propagated_clock [all_clocks]
 load_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction annotates no corner by itself. The kit has one set of rules, so both corners read
+# the same SPEF.
+write_spef $build/eco.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/eco.spef
+}
 set block [ord::get_db_block]
 
 set sram_margin 30.0

@@ -6,9 +6,12 @@ read_db $build/eco.odb
 # FILL
 # Every row gap gets a decap where one fits and a filler cell elsewhere, so that the wells and rails
 # run unbroken from tap to tap.
+# Each flavour's rows take fill of their own implant, so every flavour's masters are given.
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_R
+foreach flavour $threshold_flavours {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${name}_ASAP7_75t_$flavour
+    }
 }
 filler_placement $fill_masters
 global_connect
@@ -36,6 +39,9 @@ set_propagated_clock [all_clocks]
 load_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/final.spef
+}
 set stage final
 source flow/stage_report.tcl
 write_sdc -no_timestamp $build/final.sdc
