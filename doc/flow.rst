@@ -159,11 +159,15 @@ macro pin with under 33 ps of setup slack at SS. Each cell on those paths that h
 swapped to it, unless its output has under 25 ps of hold slack, since the hold buffers in front of the macro inputs lie
 on the same paths. A swap keeps the footprint and every pin, so no wire changes.
 
+``extract_parasitics`` annotates no timing corner by itself, so the stage writes the SPEF and reads it into SS and FF.
+Without that, the first ECO of R2 timed the routed block without wires, saw +136 ps of setup and swapped nothing. With
+it, the ECO of R2 took 67 paths under 33 ps and swapped 264 cells, keeping 62 for hold.
+
 Fill and outputs
 ----------------
 
 - Every gap in the rows gets the largest decap that fits and filler cells elsewhere, so wells and rails run unbroken
-  from tap to tap.
+  from tap to tap. Each flavour's rows take fill of their own implant, so the fill of all three flavours is offered.
 - The database and the DEF are written before extraction, which drops the router's patches.
 - ``stream.py`` reads the DEF in KLayout with the kit's layer map and every LEF named in full, then fills the cells from
   the kit's three GDS libraries. The fakeram macros have no layout in the kit and stay empty cells. Any other empty cell

@@ -118,14 +118,65 @@ The early sign-off run on the global route's database passed lock, placement (ta
 Detailed route
 --------------
 
-Detailed routing at eight threads has run since 17:19 with other jobs on the machine. The violations fell from 34,568
-after the first pass to 7,294 and then 5,798 after the next two, at 20 to 45 minutes a pass. It had not finished when this
-record was written, so the ECO on extracted parasitics, the GDS, the views of the routed block and the whole sign-off
-run are open.
+Detailed routing at eight threads took 2 h 11 min with other jobs on the machine, and ended with no violation after
+four passes::
+
+    [INFO DRT-0199]   Number of violations = 34568.    (first pass)
+    [INFO DRT-0199]   Number of violations = 7294.
+    [INFO DRT-0199]   Number of violations = 5798.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+ECO and final stage
+-------------------
+
+The first ECO timed the routed block without wires, since ``extract_parasitics`` annotates no corner by itself, and
+``filler_placement`` stopped on the LVT rows (DPL-0050), which take fill of their own implant. Both stages now read the
+SPEF into each corner and offer fill of every flavour. The ECO then took 67 paths under 33 ps and swapped 264 cells to
+SLVT, keeping 62 for hold. The final stage's summary, with the extracted SPEF in both corners::
+
+    setup WNS -50.6 ps, TNS -583.4 ps at SS
+    hold WNS -27.6 ps at FF
+    tag loop slack 42.5 ps
+    SRAM pins slack: into 42.5 ps, out of 42.5 ps, against 30.0 ps: met
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2, global route
+     - R2, routed and extracted, after the ECO
+   * - setup WNS at SS (ps)
+     - +4.1
+     - -50.6
+   * - setup TNS at SS (ps)
+     - 0
+     - -583
+   * - hold WNS at FF (ps)
+     - +10.0
+     - -27.6
+   * - tag loop (ps)
+     - +6.0
+     - +42.5
+   * - SRAM pins, into and out of (ps)
+     - +6.0, +5.3
+     - +42.5, +42.5
+   * - SLVT share of logic cells
+     - 6.5%
+     - 6.9%
+
+Setup lost 55 ps from the global-route estimate to extraction. All ten worst setup paths start at ``decode_start``,
+which fans out through three placement buffers of 90 to 160 ps each to the open-line registers of the line builder. The
+three hold misses are the scan inputs of chains 1, 2 and 7, from the ``scan_in`` port straight to the first flop's
+scan input, which only shift mode uses. Both want another round of repair on extracted parasitics, which this run did
+not have.
+
+The own checks on the final files: ``check-sram-pins`` passes with +47.6 ps into and +49.8 ps out of the macros and none
+of 3,248 pins under 30 ps, ``check-slvt`` passes at 6.9%, ``check-scan-chains`` and ``check-scan-shift`` pass on
+``final.v``. The GDS holds 849 cells, the fakeram macros as empty cells.
 
 What went unchecked
 -------------------
 
 - Where the routing violations lie and of which rule, since the router reports them only at its end.
-- Timing with extracted parasitics in any mode.
 - The hold repair of the shift paths at sign-off, which the flow covers by timing them with ``scan_en`` free.

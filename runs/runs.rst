@@ -106,6 +106,16 @@ area without macros.
      - 0
      - +10.0
      - 0
-     - detailed routing running
+     - not routed
+     - 9,294
+     - R2, the new RTL and the 24 um lookup channel to GDS
+   * - R2
+     - 612e74c
+     - routed, ECO, extracted
+     - -50.6
+     - -583
+     - -27.6
+     - 0
+     - 0 router violations
      - 9,294
      - R2, the new RTL and the 24 um lookup channel to GDS
