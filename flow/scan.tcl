@@ -151,8 +151,11 @@ proc buffer_input {port} {
     global block port_buffer
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block [master_of $port_buffer] ${port}_input_buffer]
-    set buffered [odb::dbNet_create $block ${port}_buffered]
+    # A bracket in a new instance or net name is escaped differently in the netlist and the SPEF, so the
+    # port's bit index becomes part of a plain name.
+    set base [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [master_of $port_buffer] ${base}_input_buffer]
+    set buffered [odb::dbNet_create $block ${base}_buffered]
     foreach terminal [$net getITerms] {
         $terminal disconnect
         $terminal connect $buffered
