@@ -119,3 +119,13 @@ area without macros.
      - 0 router violations
      - 9,294
      - R2, the new RTL and the 24 um lookup channel to GDS
+   * - S3
+     - 612e74c
+     - sign-off, three modes
+     - -50.6
+     - -585
+     - -29.4
+     - 0
+     - 23,465 V1.M2.EN.2 and others
+     - 9,294
+     - S3, the whole sign-off run of layout R2
