@@ -220,10 +220,7 @@ take under a second each.
 Results
 -------
 
-On the stand-ins of layout R2, since its detailed routing has not finished. The netlist is the global route's
-(``build/flow/global_route.v``, written from its database with the physical-only cells left out), which holds the scan
-chains, the clock trees and the hold buffers that the final netlist keeps. The database is the ECO stage run on the
-global route with placement estimates (``eco_preview.odb``), since no extraction exists without detailed routing.
+On the final files of layout R2: ``final.odb`` with ``final.spef`` and ``final.v``.
 
 .. list-table::
    :header-rows: 1
@@ -234,31 +231,33 @@ global route with placement estimates (``eco_preview.odb``), since no extraction
      - input
      - time
    * - ``check-sram-pins``
-     - PASS, into 47.0 ps at ``u_tag_ram_1`` ``addr_in[2]``, out of 47.0 ps at ``u_tag_ram_0`` ``rd_out[154]``, 0 of
+     - PASS, into 47.6 ps at ``u_tag_ram_1`` ``addr_in[2]``, out of 49.8 ps at ``u_tag_ram_0`` ``rd_out[132]``, 0 of
        3,248 pins under 30 ps, 32 untimed
-     - eco_preview.odb
-     - 1.5 min
+     - final.odb, final.spef
+     - 2 min
    * - ``check-slvt``
-     - PASS, 6.8% (5,017 of 74,100 cells)
-     - eco_preview.odb
-     - 2 s
+     - PASS, 6.9% (5,100 of 74,100 cells)
+     - final.odb
+     - 5 s
    * - ``check-scan-chains``
      - PASS, 8 chains, 7,342 scan flops, longest 918. Chains 3, 4 and 5 go from ``clk`` to ``ring_clk`` through a
        lockup latch
-     - global_route.v
+     - final.v
      - 10 s
    * - ``check-scan-shift``
      - PASS, 8 of 8 chains in 1,174 shift cycles
-     - global_route.v
-     - 2.3 min
+     - final.v
+     - 2.2 min
    * - ``check-reset-state``
      - PASS, no unknown control output in 364 core and 76 ring samples
-     - global_route.v
-     - 50 s
+     - final.v
+     - 44 s
    * - ``check-march``
      - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
-     - global_route.v
+     - final.v
      - 23 min
+
+The same checks passed on the netlist of R2's global route before routing ended.
 
 On the placed database of P5 the SRAM check failed, with 86 pins under 30 ps and the worst at -1.9 ps into and -9.2 ps
 out of the macros, as the flow's own summary did.
@@ -276,9 +275,8 @@ about 340,000 lines. Its bad case builds again and stops after the first March p
 Open items
 ----------
 
-- Every check has run only on stand-ins. The routed database, ``final.v`` and ``final.spef`` of R2 do not exist yet, so
-  the SRAM result rests on placement estimates. The netlist checks ran with the clock trees in, and the 10 ps
-  clock-to-output delay kept the zero-delay clock buffers from racing.
+- The netlist checks ran with the clock trees in, and the 10 ps clock-to-output delay kept the zero-delay clock buffers
+  from racing. The final files of R2 are those of run S3, before the ECO stage was changed to keep the router's patches.
 - The reset check starts every flop and memory at X and so cannot find a state that only some start values reach. It
   drives one short stream, not the bench's runs.
 - The shift bench clocks both domains in phase. It does not test the lockup latch against a skew between ``clk`` and

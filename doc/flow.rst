@@ -159,6 +159,11 @@ macro pin with under 33 ps of setup slack at SS. Each cell on those paths that h
 swapped to it, unless its output has under 25 ps of hold slack, since the hold buffers in front of the macro inputs lie
 on the same paths. A swap keeps the footprint and every pin, so no wire changes.
 
+Extraction drops the router's patches from the database in memory. The stage therefore decides in one session and
+writes only the list of swaps, and ``eco_apply.tcl`` makes them on the routed database as it was written. The first ECO
+of R2 wrote its database after extraction, and the sign-off run S3 found the lost patches as corner spacing and V1
+enclosure markers.
+
 ``extract_parasitics`` annotates no timing corner by itself, so the stage writes the SPEF and reads it into SS and FF.
 Without that, the first ECO of R2 timed the routed block without wires, saw +136 ps of setup and swapped nothing. With
 it, the ECO of R2 took 67 paths under 33 ps and swapped 264 cells, keeping 62 for hold.

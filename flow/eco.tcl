@@ -76,6 +76,7 @@ proc short_path_cells {} {
 }
 
 set swapped 0
+set swaps {}
 for {set round 1} {$round <= $rounds} {incr round} {
     lassign [short_path_cells] count instances
     if {!$count} break
@@ -94,6 +95,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             continue
         }
         $instance swapMaster $twin
+        lappend swaps [list swap [$instance getName] [$twin getName]]
         incr changed
     }
     incr swapped $changed
@@ -106,4 +108,10 @@ puts "eco: $swapped cells swapped"
 # REPORTS
 set stage eco
 source flow/stage_report.tcl
-write_db $build/eco.odb
+
+# SWAP LIST
+# Extraction drops the router's patches from the database in memory, so this session writes only
+# the list of swaps, and eco_apply.tcl makes them on the routed database as it was written.
+set file [open $build/eco_swaps.tcl w]
+puts $file [join $swaps \n]
+close $file

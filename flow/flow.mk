@@ -114,12 +114,13 @@ $(FLOW_BUILD)/detailed_route.odb: $(FLOW_BUILD)/detailed_route.stamp | $(FLOW_BU
 detailed_route: $(FLOW_BUILD)/detailed_route.odb
 
 # ECO
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/detailed_route.odb flow/eco.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/detailed_route.odb flow/eco.tcl flow/eco_apply.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
 	$(flow_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp | $(FLOW_BUILD)/lib/unpacked
 	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
-	@grep -E "^eco" $(FLOW_BUILD)/eco.log
+	$(call flow_run,eco_apply,$(FLOW_OPENROAD) flow/eco_apply.tcl)
+	@grep -E "^eco" $(FLOW_BUILD)/eco.log $(FLOW_BUILD)/eco_apply.log
 	@cat $(FLOW_BUILD)/eco.summary
 
 eco: $(FLOW_BUILD)/eco.odb
