@@ -47,6 +47,21 @@ Normal use
 - A flat check of the chip reads ``uoc.v`` under the block's instance name and ``uoc.spef`` with ``read_spef -path``.
 - ``uoc.sdc`` gives the budgets that the neighbours must meet on their side of each port.
 
+Views of layout R2
+------------------
+
+``make views`` on the final files of layout R2 (routed, filled, extracted) passed every check:
+
+::
+
+    wires: 75284 nets, 420 M7 shapes
+    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
+    corners: uop_valid clock-to-output at the lightest load 672.1 at the slow corner, 409.8 at the fast corner
+    corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.62, voltages 0.63 and 0.77
+
+The two timing sessions took 166 s each with the 150 MB SPEF. The figures further down come from the placed stand-in
+on which the views were first built.
+
 Making the views
 ----------------
 
