@@ -129,3 +129,13 @@ area without macros.
      - 23,465 V1.M2.EN.2 and others
      - 9,294
      - S3, the whole sign-off run of layout R2
+   * - S4
+     - 612e74c
+     - sign-off routing, DRC, LVS
+     - -50.6
+     - -585
+     - -29.4
+     - 0
+     - 0 in judged rules
+     - 9,294
+     - S3, the whole sign-off run of layout R2

@@ -60,4 +60,35 @@ What went unchecked
 -------------------
 
 - IR drop and power, for the naming fault above.
-- Whether the missing patches explain all of the routing and DRC markers, until the ECO stage runs in its new form.
+- DRC on the 396 windows that the deck's sample left out.
+
+S4: routing, DRC and LVS after the ECO change
+---------------------------------------------
+
+We made the ECO stage decide with extraction and apply its 264 swaps to the routed database in a session of its own,
+ran the final stage and the stream again on the same routed database, and ran ``signoff run --only routing,drc,lvs``::
+
+    FAIL  lvs          7 of 8 items passed, 345 s
+    FAIL  routing      6 of 7 items passed, 957 s
+    FAIL  drc          3 of 4 items passed, 1064 s
+
+Each failed only on its pending row, now removed. The router's checker found no marker, the deck none beyond the 20
+rules that stock blocks break too (32,265 such markers, not judged, on 100 of 496 windows), and the GDS held every wire
+and via of the database. So the lost patches explained all of the routing and DRC markers of S3 and the three missing
+M2 shapes of its LVS. Timing is unchanged, since the swaps are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S3
+     - S4
+   * - routing markers
+     - 10,451 (corner spacing M2 to M6, 3 end-of-line)
+     - 0
+   * - DRC markers in judged rules
+     - 26,976 (V1.M2.EN.2, M3.S.6, M2.S.6 and four others)
+     - 0
+   * - LVS, database shapes missing from the GDS
+     - 3
+     - 0
