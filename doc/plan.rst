@@ -927,19 +927,20 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
      - P6
    * - tag loop slack, SS
      - 30 ps
-     - +17.9 ps placed, +6.0 ps at global route
+     - +17.9 ps placed, +42.5 ps routed and extracted after the ECO
      - P6, R2
    * - worst slack at an SRAM pin, func, SS
      - 30 ps
-     - +17.9 ps in and -3.4 ps out placed, +6.0 and +5.3 ps at global route
+     - +17.9 ps in and -3.4 ps out placed, +47.6 and +49.8 ps routed and extracted after the ECO
      - P6, R2
    * - setup and hold, all modes
      - met
-     - @SIGNOFF_SLACK@
-     - @SIGNOFF_RUN@
+     - setup -50.6 ps at SS in func and bist, hold -29.4 ps on three scan inputs, -754 ps from ``rst_n`` to
+       ``uop_valid`` in shift
+     - S3
    * - SLVT share after routing
      - at most 32%
-     - 6.5% at global route
+     - 6.9% of logic cells
      - R2
    * - ``hit_ops_per_cycle``
      - at least 6
@@ -963,8 +964,8 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
      - R2
    * - static IR drop
      - 2.5% per rail
-     - @IR@
-     - @SIGNOFF_RUN@
+     - not analysed, the power run could not fit the parasitics
+     - S3
 
 The floorplan as built is 304.56 um wide, so M7 has 4,759 tracks and 1,587 of them are reserved, against the estimate of
 4,530 and 1,510 above.
