@@ -39,9 +39,12 @@ Stages
    * - ``detailed_route``
      - ``detailed_route.tcl``
      - detailed route at eight threads
+   * - ``route_repair``
+     - ``route_extract.tcl``, ``route_repair.tcl``
+     - extraction, slew, setup and hold repair on the extracted wires, and routing again of the nets it touched
    * - ``eco``
-     - ``eco.tcl``
-     - SLVT swaps on the SRAM pin paths, with extracted parasitics, without new wiring
+     - ``eco.tcl``, ``eco_apply.tcl``
+     - SLVT swaps on the SRAM pin paths and the last setup misses, with extracted parasitics, without new wiring
    * - ``final``
      - ``final.tcl``, ``stream.py``
      - fill, database, DEF, netlist, SPEF, SDC and GDS
@@ -151,11 +154,30 @@ Routing
 - The kit's technology LEF has no antenna rules and its library no diode, so ``check_antennas`` finds nothing to repair.
   It runs after global and detailed routing, so that a change of kit shows there.
 
+Repair on extracted wires
+-------------------------
+
+Layout R2 lost 55 ps of setup from the global-route estimate to extraction, at ``decode_start`` and its fanout into the
+line builder. Its hold missed on three scan inputs, where the clock reached the first flop of the chain about 30 ps
+after the reference register of the port budget. Its slew passed 0.32 ns on 28 pins at SS. The global route's
+estimates show none of these, so the stage after detailed routing repairs them on the extracted wires.
+
+- ``route_extract.tcl`` extracts the routed database with the kit's rules and writes only the SPEF, since extraction
+  drops the router's patches from the database in memory.
+- ``route_repair.tcl`` reads the routed database as written, reads that SPEF into SS and FF, and runs ``repair_design``
+  with a 10% slew margin, setup repair to 5 ps and hold repair to 10 ps, as the earlier stages do.
+- Cells that repair did not add or resize are locked during legalization, so only the new and resized cells move.
+- Each net whose pins, cells or places changed loses its wires. An incremental global route gives those nets new guides,
+  and the detailed router routes them while the rest keep their wires.
+
+A net that repair creates has no extraction. The resizer then takes it as a wire of no length, which is optimistic for
+setup on a long net. The ECO stage after it extracts the whole block again and judges every path on real wires.
+
 ECO
 ---
 
-The ECO stage reads the routed database, extracts parasitics with the kit's rules, and takes every path to or from a
-macro pin with under 33 ps of setup slack at SS. Each cell on those paths that has an SLVT twin of the same size is
+The ECO stage reads the repaired database, extracts parasitics with the kit's rules, and takes every path to or from a
+macro pin with under 33 ps of setup slack at SS, and every other path with under 3 ps. Each cell on those paths that has an SLVT twin of the same size is
 swapped to it, unless its output has under 25 ps of hold slack, since the hold buffers in front of the macro inputs lie
 on the same paths. A swap keeps the footprint and every pin, so no wire changes.
 

@@ -127,6 +127,10 @@ Ports
      - south
      - scan chain outputs, tied low in the RTL until scan insertion
 
+In scan shift the tester holds ``rst_n`` and ``ring_rst_n`` high. With ``test_mode`` at 1 each reset reaches its domain's
+flops directly, so a reset during shift would clear the chains. The shift constraints hold both resets at 1 for the same
+reason.
+
 ``fetch_priv`` and ``redirect_priv`` are not in the plan's port list. They were added because a cached line must not be
 replayed to a privilege other than the one it was fetched for (design review DR-12).
 

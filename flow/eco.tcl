@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
-read_db $build/detailed_route.odb
+read_db $build/route_repair.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/uoc_func.sdc
 set_propagated_clock [all_clocks]
@@ -21,9 +21,9 @@ set hold_guard 25.0
 set rounds 6
 
 # SRAM PIN PATHS
-# The paths into and out of the macros need 30 ps at SS. The last of them are mended by swapping
-# their cells to the SLVT flavour of the same size, which keeps every footprint and pin, so the
-# routed wires stay as they are.
+# The paths into and out of the macros need 30 ps at SS. The last of them, and any setup miss that
+# the repair on extracted wires left, are mended by swapping their cells to the SLVT flavour of the
+# same size, which keeps every footprint and pin, so the routed wires stay as they are.
 set macro_inputs {}
 set macro_outputs {}
 foreach instance [$block getInsts] {
@@ -72,6 +72,11 @@ proc short_path_cells {} {
         -endpoint_path_count 1 -slack_max $limit]
     incr count [llength $out_of]
     lappend instances {*}[path_cells $out_of]
+    # setup misses left by the repair
+    set late [find_timing_paths -path_delay max -corner ss -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $eco_margin]
+    incr count [llength $late]
+    lappend instances {*}[path_cells $late]
     return [list $count [lsort -unique $instances]]
 }
 
@@ -99,7 +104,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr changed
     }
     incr swapped $changed
-    puts [format "eco round %d: %d paths under %.0f ps, %d cells swapped to SLVT, %d kept for hold" $round $count \
+    puts [format "eco round %d: %d paths under %.0f ps or late, %d cells swapped to SLVT, %d kept for hold" $round $count \
         [expr {$sram_margin + $eco_margin}] $changed $kept]
     if {!$changed} break
 }

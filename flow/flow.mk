@@ -18,7 +18,7 @@ define flow_run
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1).log; echo "$(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place scan clock global_route detailed_route eco final flow-always check-flow check-floorplan-bad check-floorplan flow-clean
+.PHONY: synth floorplan place scan clock global_route detailed_route route_repair eco final flow-always check-flow check-floorplan-bad check-floorplan flow-clean
 
 flow-always:
 
@@ -113,8 +113,20 @@ $(FLOW_BUILD)/detailed_route.odb: $(FLOW_BUILD)/detailed_route.stamp | $(FLOW_BU
 
 detailed_route: $(FLOW_BUILD)/detailed_route.odb
 
+# REPAIR ON EXTRACTED WIRES
+$(FLOW_BUILD)/route_repair.stamp: $(FLOW_BUILD)/detailed_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+	$(flow_stamp)
+
+$(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.stamp | $(FLOW_BUILD)/lib/unpacked
+	$(call flow_run,route_extract,$(FLOW_OPENROAD) flow/route_extract.tcl)
+	$(call flow_run,route_repair,$(FLOW_OPENROAD) flow/route_repair.tcl)
+	@grep -E "^route repair" $(FLOW_BUILD)/route_repair.log
+	@grep -E "Total number of violations|DRT-0199" $(FLOW_BUILD)/route_repair.log | tail -n 1
+
+route_repair: $(FLOW_BUILD)/route_repair.odb
+
 # ECO
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/detailed_route.odb flow/eco.tcl flow/eco_apply.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route_repair.odb flow/eco.tcl flow/eco_apply.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
 	$(flow_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp | $(FLOW_BUILD)/lib/unpacked

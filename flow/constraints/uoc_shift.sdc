@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # MODE
 # Scan shift: every scan flop takes SI, and test mode lets rst_n reach each domain's reset directly.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds both resets high through shift, since a reset there would clear the chains. Left
+# free, rst_n would reach uop_valid through the reset bypass and a flop's clear within one shift
+# cycle, a path that the shift protocol never uses.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -50,11 +54,3 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# RESETS
-# The resets stay asynchronous inputs, bounded to one shift period with half of it outside and
-# with no removal or hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,121 @@
+source flow/setup.tcl
+source flow/backend.tcl
+load_libraries
+read_db $build/detailed_route.odb
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+free_test_controls
+set_propagated_clock [all_clocks]
+load_parasitics
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/detailed_route.spef
+}
+foreach pattern $dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+}
+set block [ord::get_db_block]
+
+proc report_slack {label} {
+    puts [format "route repair %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at SS, %.1f ps at FF" $label \
+        [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] [worst_slack -corner ss -min] \
+        [worst_slack -corner ff -min]]
+    report_check_types -max_slew -violators
+}
+report_slack extracted
+
+# SNAPSHOT
+# Each net's pins and each cell's master and place are kept, so that afterwards only the nets that
+# repair touched lose their wires.
+proc net_pins {net} {
+    set pins {}
+    foreach terminal [$net getITerms] {
+        lappend pins [[$terminal getInst] getName]/[[$terminal getMTerm] getName]
+    }
+    foreach terminal [$net getBTerms] {
+        lappend pins [$terminal getName]
+    }
+    return [lsort $pins]
+}
+
+set net_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_before [$net getName] [net_pins $net]
+}
+set cell_before [dict create]
+foreach instance [$block getInsts] {
+    dict set cell_before [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+}
+
+# ROUTING LAYERS
+# The same layers and adjustments as the global route, for the nets that repair opens again.
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers end]
+set_global_routing_layer_adjustment [lindex $signal_layers 0] 0.25
+set_global_routing_layer_adjustment M3-[lindex $signal_layers end] 0.10
+
+# REPAIR
+# Slew, setup and hold are repaired on the extracted wires. A net that repair creates or changes
+# has no extraction yet and is estimated from its placement until the next stage extracts again.
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# LEGALIZATION
+# Cells that repair neither added nor resized are locked, so that only the new and resized ones
+# move and the routed wires of the rest stay valid.
+set locked {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $cell_before $name]} continue
+    if {[lindex [dict get $cell_before $name] 0] ne [[$instance getMaster] getName]} continue
+    if {[$instance getPlacementStatus] ne "PLACED"} continue
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+}
+detailed_placement
+foreach instance $locked {
+    $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# DIRTY NETS
+set dirty {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    set now [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+    if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq $now} continue
+    foreach terminal [$instance getITerms] {
+        set net [$terminal getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set dirty [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
+}
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route repair: [llength $locked] cells locked, [dict size $dirty] nets to route again"
+
+# ROUTE AGAIN
+global_route -end_incremental -congestion_report_file $build/route_repair_congestion.rpt
+global_connect
+check_supplies
+set_thread_count 8
+detailed_route -output_drc $build/route_repair_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
+check_antennas -report_file $build/route_repair_antenna.rpt
+set_thread_count 4
+
+# REPORTS
+report_slack "repaired, estimated on changed nets"
+write_db $build/route_repair.odb
