@@ -55,12 +55,6 @@ modes = ["func", "bist"]
 reason = "each reset asserts asynchronously and is released through the two-flop reset synchronizer of its domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "with test_mode at 1 the reset synchronizer passes its pin straight to the domain's reset, so the tester controls reset during shift and capture"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["ring_cache_enable", "bist_start"]
 reason = "CONTROL.cache_enable and CONTROL.bist_start are levels from the ring domain, each through a two-flop synchronizer into the core"
