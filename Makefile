@@ -28,10 +28,12 @@ early: place
 # mode, and the project's own checks. The command exits 0 with SIGNOFF OPEN while misses stand in
 # signoff/pending, so make then goes on to the own checks.
 .PHONY: signoff
+# A recorded run passes SIGNOFF_FLAGS="--record -j 12".
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # CI
