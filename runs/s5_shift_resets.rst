@@ -8,7 +8,7 @@ output the other half, which leaves no time for any path from one to the other.
 
 The shift protocol never uses that path. A reset during shift would clear the chains, so the tester holds ``rst_n`` and
 ``ring_rst_n`` high for the whole of shift, as the scan shift bench does. The shift constraints now hold both resets at
-1 by case analysis, and their ``set_max_delay`` bounds in shift, which then matched nothing, are gone. Functional and
+1 by case analysis. Their ``set_max_delay`` bounds in shift are removed, since a constant port starts no path. Functional and
 BIST modes keep both resets free and bounded as before.
 
 We ran the timing and crossing checks on the final files of layout R2 with the new constraints::
