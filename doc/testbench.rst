@@ -149,6 +149,26 @@ Memory that no run has written reads as ``c.nop`` in every parcel, so a stream t
 to legal ops from any alignment. Blocks have one of four fetch accesses: all privileges, supervisor and machine only,
 user and machine only, or none.
 
+Replacement reference
+---------------------
+
+The interface note promises only that a fill never evicts the line most recently filled or hit in its set. The plan
+fixes the policy further. A fill takes an invalid way where its set has one, alternating between the two tag macros
+while both halves of the set have one, and otherwise the way that a tree pseudo-LRU of 7 bits per set points at. Every
+fill and every hit touches the tree. The bench holds a reference of one set under these rules for the last part of
+``fill_order``.
+
+- The plan leaves open which invalid way of a half a fill takes and at which half the alternation stands. The
+  reference follows every choice, 2 x 4 x 4 x 3 x 3 x 2 x 2 = 1,152 of them for eight fills into an empty set, and
+  each lookup keeps the choices that predict its hit or miss. The run fails when none is left.
+- Hits on all eight lines set every bit of the tree, whatever it held before, so each sequence starts from a flush
+  and needs no knowledge of the tree.
+- The first fill after the hits takes the way the hits point at, and the second the way the tree points at once the
+  first fill has touched it. The second fill therefore shows a fill that updates the tree wrongly, which the rule
+  about the most recent line does not.
+- A line that misses is decoded again and filled, and the reference fills it as well, so the lookups after it still
+  count.
+
 Runs
 ----
 
@@ -204,7 +224,9 @@ Runs
        0x01, lines hit again, and a later BIST run passes
    * - ``bist``
      - a clean BIST run, one with a stuck-at-0 in ``u_slot_ram_13`` bit 41, one with a stuck-at-1 in
-       ``u_tag_ram_1`` bit 200, and stuck-at-0 in bit 1 and stuck-at-1 in bit 130 of ``u_tag_ram_0``
+       ``u_tag_ram_1`` bit 200, stuck-at-0 in bit 1 and stuck-at-1 in bit 130 of ``u_tag_ram_0``, and two faults of
+       ``u_tag_ram_0`` that appear only during one March element, bit 201 at 1 in element 1 and bit 64 at 0 in
+       element 2 of the solid background
      - ``STATUS`` and exactly the fail bit of the faulty macro, lines hit afterwards, and prints ``bist_cycles`` of
        the clean run
    * - ``bist_traffic``
@@ -220,13 +242,15 @@ Runs
      - seven lines in seven ways of one set and then two lines completed back to back in that set, two compressed
        lines in one block with a redirect to a hit 0 to 7 cycles after the first, a line decoded twice 0 to 7 cycles
        apart, a new line completed just before a hit that waits 40 cycles for ``uop_ready``, eight lines in every
-       set, four more regions of 64 lines with hits in between, then new code, a flush, and two lines refilled in
-       every set, one of them while a stalled hit or a stream holds the tag port
+       set, four more regions of 64 lines with hits in between, then new code, a flush, lookups of the 640 lines of
+       ten regions, and the lines of the other two regions, 9 and 11, refilled in every set, one of them while a
+       stalled hit or a stream holds the tag port. Last, in sets 14 and 49, eight lines filled after a flush, hit in
+       two orders, two more fills and a lookup of all ten lines
      - the first of the two back-to-back lines hits after the second has found the set full, an older line of the
        same set still hits, the line built twice hits, the line completed before the stalled hit is filled, all
-       512 lines hit, the line most recently filled or hit in each set hits after the next fill, both refilled lines
-       hit with the new code, and all 640 other lines cached before the flush miss, looked up from blocks without
-       fetch access so that no lookup fills
+       512 lines hit, the line most recently filled or hit in each set hits after the next fill, the 640 lines
+       cached before the flush miss, looked up from blocks without fetch access so that no lookup fills, both
+       refilled lines hit with the new code, and every lookup of the ten lines agrees with the replacement reference
    * - ``privilege``
      - user and supervisor fetches of supervisor-only, user-only and shared code in ASID 7, a machine fetch, ASID 8,
        and a straddle into a supervisor-only block
@@ -286,6 +310,8 @@ Sizes and margins
 - After the flush in ``fill_order`` each miss fills a line, and in a set that still held stale lines the fill would
   evict one of them before its own lookup. The 640 lookups therefore go to blocks without fetch access, whose
   fetch-fault op makes a line that is never cached, and a stale hit shows as a wrong op as well as by its latency.
+  They come before the refills of regions 9 and 11, whose old lines a flush that missed a set would leave valid, so
+  that such a flush is found by the lookups and not first by the refills.
 - A fill taken in the drain cycles at the end of BIST would write nothing, because the collars still own the macros,
   and yet set its valid bit over March data. The bench cannot see those cycles, so it keeps lines coming through
   the end of five BIST runs. Compressed code completes a line in about two of every three cycles, so each run offers
@@ -297,6 +323,18 @@ Sizes and margins
   only and keep the decoded lines in even sets.
 - Six output slots, the 12-op queue and the eight-op line register hold 26 ops, so with rename stalled the fourth
   line of a four-line stream waits in the read stage, the only hit left.
+- At the flush in ``fill_order`` the lines of regions 9 and 11 are valid in every set. Region 11 was filled last, and
+  region 9 was hit just before that fill, so neither was its victim. Their old entries therefore still sit in the
+  tag words when the same start PCs are filled again, and a duplicate check that looked at invalid ways would find
+  them.
+- The replacement sequence makes 20 fills and 18 lookups in each of four rounds, at 50 to 100 cycles each, which adds
+  about 4,700 cycles to ``fill_order``.
+- By the cycle count of the ring and BIST note, the March starts 5 core cycles after the ``ring_clk`` edge that takes
+  the last byte of the ``CONTROL`` write, and that edge comes at most four ring cycles, 19 core cycles, after the
+  write begins. The tag macros read in element 1 from cycle 256 to 383 of the March, in element 2 from 768 to 895,
+  and in no other element before cycle 1,664. The fault that appears in element 1 is held from cycle 120 to 620 of
+  the write, and the one in element 2 from 520 to 1,400, which covers every read of the element and no other read
+  with more than 100 cycles to spare on each side.
 
 Results
 -------
@@ -323,8 +361,9 @@ The runs were made with Verilator 5.046 against the RTL at the time of writing.
      - pass
      -
 
-All twelve runs together took 5.4 s in the bench check, with between 500 and 37,000 core cycles each.
-``bist_traffic`` is the longest at 36,500 cycles, since it decodes through the end of five BIST runs.
+All twelve runs together took 6.7 to 7.1 s in the bench check, with between 500 and 37,500 core cycles each. ``bist``
+is the longest at 37,500 cycles, since it holds seven BIST runs, and ``bist_traffic`` follows at 36,500, since it
+decodes through the end of five. ``fill_order`` takes 32,500.
 
 Seeds
 ~~~~~
@@ -345,7 +384,8 @@ Seeds
 A sweep of the other runs then found that ``backpressure`` failed 4 of 8 seeds. Over mixed code it waited for half
 the ops after a redirect, where a redirect that hits may stop after a line that ends in a fused auipc/jalr. It now
 waits for the ops up to the end of the first such line at most. With these changes seeds 1 to 30 of ``redirects`` and
-seeds 1 to 12 of every other run pass.
+seeds 1 to 12 of every other run pass. With the late BIST faults and the replacement sequence, seeds 1 to 12 of
+``bist`` and ``fill_order`` pass as well.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -362,9 +402,11 @@ project. The clean RTL passes every run.
      - result
    * - ``fill_order_flush_misses_set.patch``
      - a flush leaves the valid bits of set 63
-     - ``fill_order`` fails at cycle 22,821 in the 640 stale-line lookups, where region 5 hits in set 63 and sends
-       an old op in place of the fetch-fault op. Before the lookups went to blocks without access, the misses of
-       earlier regions evicted the stale lines just ahead of their lookups, and this patch passed
+     - ``fill_order`` fails at cycle 16,521 in the 640 stale-line lookups with "slot 0 at 00006037e0", where
+       region 3 hits in set 63 and sends an old op in place of the fetch-fault op. Before the lookups went to blocks
+       without access, the misses of earlier regions evicted the stale lines just ahead of their lookups, and this
+       patch passed. With the lookups after the refills of regions 9 and 11 it was first caught there, at cycle
+       13,567, so the lookups now come first
    * - ``fill_order_stale_merge.patch``
      - a fill that waits for the tag port writes a word merged from the last tag read
      - ``fill_order`` fails at cycle 711, where an older line of the same set misses after two fills into one block.
@@ -381,34 +423,64 @@ project. The clean RTL passes every run.
      - the tag collars compare only the upper half of the read word
      - ``bist`` fails at cycle 21,369 in the run with a stuck-at-0 in bit 1 of ``u_tag_ram_0``, where ``STATUS``
        reads 0x01 and no fail bit is set
+   * - ``fill_order_refill_duplicate.patch``
+     - the duplicate check of a fill compares the line with invalid ways too
+     - ``fill_order`` fails at cycle 27,373 in the refills after the flush with "line filled while a hit or a
+       stream held the tag port, set 0: redirect to 000060b000 missed (latency 11)". The line of region 11 in set 0
+       found its own old entry and was dropped. Before the refills went to regions 9 and 11 this patch passed the
+       whole run. The old entries of regions 0 and 1 had then been evicted before the flush or sat in the way that
+       the refill took, where a duplicate still sets the valid bit. ``flush`` (cycle 831) and ``bist_traffic``
+       (cycle 12,175) fail on it too
+   * - ``backpressure_single_op.patch``
+     - the output stage takes slot 1 when only one op is available
+     - ``backpressure`` stops at 164 ns, between the redirects of cycles 142 and 176 in build mode at alternate
+       cycles, on the line register's assertion that its held count equals the ops in the queue and the register.
+       Without the assertions, as in the mutation check, the first wrong op reaches rename only in the pattern
+       sweeps, at cycle 1,063
 
-The 640 stale-line misses, the BIST request with a hit waiting and the tag macro 0 fault runs are now seen to fail.
-Two checks are still unproven, the refills after the flush in ``fill_order`` and the ``uop_ready`` pattern sweeps in
-``backpressure``. The bad designs made for them are caught earlier in their runs.
+The 640 stale-line misses, the BIST request with a hit waiting, the tag macro 0 fault runs and the refills after the
+flush are now seen to fail. The ``uop_ready`` pattern sweeps in ``backpressure`` are still unproven, and we found no
+bad design that they alone catch.
+
+- The sweeps exist to split lines between the queue and the line register in many ways. In stream mode every line
+  holds eight ops and every bundle from a full queue six, so the held count moves in steps of 8 and 6 between the
+  same few values whatever the ready pattern, and the 30% phase before the sweeps already passes through the splits
+  that the sweeps make. A fault that acts on one split is caught there.
+- What the sweeps add is build mode from the middle of a block at high ready rates, where rename catches up with the
+  build path and a bundle can find a single op. The patch above aims at that case. Its first bad bundle comes in
+  the alternate-cycle phase of build mode, and the run stops there on the design's own assertion, although the first
+  wrong op at the ports waits for the sweeps.
+- Of the 150 mutants that the mutation check builds, three others are first caught by ``backpressure`` in the
+  sweeps. Two change the compare step of the fill engine and the window drop of the fetch register, which the sweeps
+  reach because they start streams in the middle of blocks. We did not trace the third to its source line.
 
 Coverage
 ~~~~~~~~
 
-All twelve runs reach every line and branch of the RTL that is counted. One point is excluded, the default item of
-the BIST controller's state case, which no input reaches. The default item of the OP-32 funct7 case in the decoder
-needs an OP-32 word with a funct7 other than 0, 0100000 and 0000001. Random illegal 32-bit words hold one about once
-in 40, which the runs did not always draw, so the block of streams from every parcel starts with one.
+All twelve runs reach every line and branch of the RTL that is counted, 1,467 lines and 660 branches. One point is
+excluded, the default item of the BIST controller's state case, which no input reaches. The default item of the
+OP-32 funct7 case in the decoder needs an OP-32 word with a funct7 other than 0, 0100000 and 0000001. Random illegal
+32-bit words hold one about once in 40, which the runs did not always draw, so the block of streams from every parcel
+starts with one.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
 The sign-off gate-level check ran all twelve runs on the synthesized netlist of the flow from three random starts
 and from all ones, and every run passed. Building the netlist bench took about 5 minutes, and each start of the
-twelve runs took about 80 s of CPU time, 155 s on the shared machine. The final netlist does not exist yet, so that
-half of the check is open.
+twelve runs took about 80 s of CPU time, 155 s on the shared machine. In the whole sign-off run S3 the check passed
+on the final netlist of layout R2 as well. Those runs predate the late BIST faults, the refills of regions 9 and 11
+and the replacement sequence, which add about 15,000 cycles. The next whole sign-off run repeats them.
 
 Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL the bench
-catches 27 of the 30 and 19 of the 20, against bars of 26 and 14. Two of the four earlier survivors are now caught.
-The first-parcel mark of parcel 14 in the aligner was caught only by chance of the random chains, and the streams
-from every parcel of ``mixed_code`` now catch it on purpose.
+catches 29 of the 30 and 19 of the 20, against bars of 26 and 14, and one more of the 20 is proved to change no
+output. Two of the four earlier survivors are now caught, the BIST background by the late faults of ``bist`` at cycle
+32,007 and the pseudo-LRU update by the replacement sequence of ``fill_order`` at cycle 28,919. The first-parcel
+mark of parcel 14 in the aligner was caught only by chance of the random chains, and the streams from every parcel
+of ``mixed_code`` now catch it on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +507,13 @@ from every parcel of ``mixed_code`` now catch it on purpose.
    * - pseudo-LRU bit of a fill
      - ``fill_order``
      - the line filled last before another fill misses
+   * - pseudo-LRU update of a fill into set 14 replaced by the update of the last hit
+     - ``fill_order``
+     - a lookup after the two fills of the replacement sequence agrees with no choice of the reference
+   * - one bit of the BIST background pair of tag macro 0 inverted
+     - ``bist``
+     - the fault that appears only in element 1 at an odd bit sets no fail bit, because the collar wrote and
+       expected that bit's complement
    * - window freed early in stream mode
      - ``backpressure``
      - the stream over a missing line stops
@@ -445,22 +524,18 @@ from every parcel of ``mixed_code`` now catch it on purpose.
      - ``mixed_code``
      - the line of a one-window stream misses
 
-Four mutants survive.
+Two mutants survive. Both change only which ops of build mode go out together, and the interface note sets no rule
+for that.
 
-- One bit of the BIST background of tag macro 0 inverted. The collar compares against the same changed pattern, and
-  March C- writes both values to every bit in each background, so every stuck-at fault is still found, and the
-  macro models inject stuck-at faults only. After the run every line is invalid, so the changed March data is never
-  read as a line either. Only a pattern-sensitive fault in the macro model would tell.
-- ``expected_valid`` in the line register set in every cycle after a redirect or reset. Its only effect is that the
-  first group after a core reset is not taken as a stream break when its PC is 0, and that group's PC and ops are the
-  same either way. We take it as equivalent at the ports.
 - ``expected_pc`` in the line register held at 0. Every group is then taken as a stream break, so bundles in build
-  mode end at group edges. The ops and PCs stay right, only fewer go out per bundle, and the interface note sets no
-  rate for build mode.
-- A constant of the pseudo-LRU update of a fill inverted in ``uoc_replacement``. We have not traced which tree bit it
-  sets. One wrong bit still leaves the other levels of the tree pointing away from the filled way, so the next fill
-  never takes it. The interface note guarantees only that the line most recently filled or hit stays, so we find no
-  test for it at the ports. It makes the policy less close to LRU.
+  mode end at group edges. The ops and PCs stay right and only fewer go out per bundle. The interface note requires
+  the ops of a bundle to be consecutive and sets no bundle size and no rate for build mode, so the bench has no rule
+  to check. The plan's output stage fills its six slots where it can, but that describes the design and is no
+  promise at the ports.
+- ``expected_valid`` in the line register set in every cycle after a redirect or reset. Its only effect is that the
+  first group after a core reset is not taken as a stream break when its PC is 0. Nothing comes before that group,
+  and its PC and ops are the same either way. The interface note says only that the first window after reset starts
+  a stream, so we take it as equivalent at the ports.
 
 Assumptions
 -----------
@@ -488,6 +563,9 @@ Where the interface note leaves a point open, the bench takes the following view
   flag" could also be read as stopping there, which the interface note does not say.
 - With ``test_mode`` high the reset pin drives the core domain directly, as the plan states, so the outputs stay low
   while ``rst_n`` is low whatever ``test_mode`` does.
+- Where both halves of a set have an invalid way, fills alternate between the halves, as the plan states. Only fills
+  into that set happen during the replacement sequence, so an alternation kept for the whole cache and one kept per
+  set give the same order there.
 
 Checks not made
 ---------------
@@ -499,8 +577,13 @@ Checks not made
   answer.
 - That a BIST run completes after a ring reset. Its result is lost with the ring registers, so we check only that
   traffic goes on and that the next run passes.
-- Which victim a fill takes beyond the rule that the line most recently filled or hit stays, and that victims
-  alternate between the tag macros.
+- Which invalid way of a half a fill takes, which the plan leaves open. The replacement reference accepts any. The
+  victims of full sets are checked against the tree in sets 14 and 49 only, and elsewhere only for the rule that the
+  line most recently filled or hit stays.
+- How many ops go out together in build mode. The interface note requires only that the ops of a bundle are
+  consecutive, and sets no rate for build mode, so a bundle that ends early at a group edge passes.
+- A BIST background at other bits or in the checkerboard. The late faults cover one odd and one even bit of tag macro
+  0 in the solid background, where the value is the same at every address and the window needs no exact timing.
 - That a redirect at the third edge after core reset is taken. The first window would start the same stream without
   it, so the run shows only that a window offered at the same edge is dropped.
 - That stream mode stops after a line ending in a jump, except in the chain that starts in stream mode. Elsewhere the

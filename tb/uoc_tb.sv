@@ -35,6 +35,7 @@ module uoc_tb;
   localparam address_t LAST_WAY_BASE   = 39'h00_0070_0000;
   localparam address_t DRAIN_BASE      = 39'h00_0080_0000;
   localparam address_t LONE_BASE       = 39'h00_0090_0000;
+  localparam address_t VICTIM_BASE     = 39'h00_00a0_0000;
   localparam int       DRAIN_REGIONS   = 16;
 
   // A stream that the instruction cache starts without a redirect, after the window of the one before
@@ -928,6 +929,151 @@ module uoc_tb;
     wait_quiet(10);
   endtask
 
+  // REPLACEMENT REFERENCE
+  // One set of the line cache under the rules of the plan: a fill takes an invalid way where the set has one,
+  // alternating between the two tag macros while both halves have one, and otherwise the way that a tree pseudo-LRU
+  // of 7 bits points at. Fills and hits both touch the tree. The plan leaves open which invalid way of a half a fill
+  // takes and at which half the alternation stands, so the reference follows every choice and keeps the ones that
+  // agree with what the ports show.
+  typedef struct {
+    int       line[8];
+    bit [7:0] valid;
+    bit [6:0] tree;
+    bit       next_half;
+  } set_model_t;
+
+  set_model_t set_models[$];
+
+  // Hit orders that end in either half, each run in two sets
+  localparam int VICTIM_ORDERS[2][8] = '{'{2, 7, 0, 5, 6, 1, 4, 3}, '{5, 0, 3, 6, 1, 4, 7, 2}};
+  localparam int VICTIM_SETS[2] = '{14, 49};
+  int            victim_set = 0;
+
+  // Bit 0 points at the half to replace, bit 1 + h at the pair in half h, bit 3 + q at the way in pair q. A touch
+  // points every bit on the way's path away from it.
+  function automatic bit [6:0] tree_touch(bit [6:0] tree, int way);
+    bit [6:0] result;
+    result = tree;
+    result[0] = way < 4;
+    result[1 + way / 4] = (way / 2) % 2 == 0;
+    result[3 + way / 2] = way % 2 == 0;
+    return result;
+  endfunction
+
+  function automatic int tree_victim(bit [6:0] tree);
+    int half;
+    int pair;
+    half = int'(tree[0]);
+    pair = int'(tree[1 + half]);
+    return 4 * half + 2 * pair + int'(tree[3 + 2 * half + pair]);
+  endfunction
+
+  function automatic set_model_t placed(set_model_t model, int way, int line_number);
+    set_model_t result;
+    result = model;
+    result.line[way] = line_number;
+    result.valid[way] = 1'b1;
+    result.tree = tree_touch(model.tree, way);
+    return result;
+  endfunction
+
+  function automatic int way_of(set_model_t model, int line_number);
+    for (int way = 0; way < 8; way++) begin
+      if (model.valid[way] && model.line[way] == line_number) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void model_flush();
+    set_model_t model;
+    set_models.delete();
+    model.valid = '0;
+    model.tree = '0;
+    for (int half = 0; half < 2; half++) begin
+      model.next_half = 1'(half);
+      set_models.push_back(model);
+    end
+  endfunction
+
+  function automatic void model_fill(int line_number);
+    set_model_t next[$];
+    set_model_t model;
+    bit         low_free;
+    bit         high_free;
+    int         half;
+    foreach (set_models[i]) begin
+      model = set_models[i];
+      low_free = model.valid[3:0] != 4'hf;
+      high_free = model.valid[7:4] != 4'hf;
+      if (low_free || high_free) begin
+        half = low_free && high_free ? int'(model.next_half) : int'(high_free);
+        if (low_free && high_free) begin
+          model.next_half = !model.next_half;
+        end
+        for (int way = 4 * half; way < 4 * half + 4; way++) begin
+          if (!model.valid[way]) begin
+            next.push_back(placed(model, way, line_number));
+          end
+        end
+      end else begin
+        next.push_back(placed(model, tree_victim(model.tree), line_number));
+      end
+    end
+    set_models = next;
+  endfunction
+
+  function automatic void model_hit(int line_number);
+    foreach (set_models[i]) begin
+      set_models[i].tree = tree_touch(set_models[i].tree, way_of(set_models[i], line_number));
+    end
+  endfunction
+
+  function automatic address_t victim_line(int line_number);
+    return VICTIM_BASE + 39'(32 * victim_set) + 39'(2048 * line_number);
+  endfunction
+
+  // Decodes a new line into the set, where it is always filled
+  task automatic victim_fill(int line_number, bit flush = 1'b0);
+    stop_fetch(victim_line(line_number));
+    warm(victim_line(line_number), 8, flush);
+    wait_quiet(10);
+    model_fill(line_number);
+  endtask
+
+  // A lookup of one line of the set, which keeps the reference choices that predict its outcome. A line that misses
+  // is decoded again and filled.
+  task automatic victim_probe(int line_number, string what);
+    int         latency;
+    bit         hit;
+    set_model_t kept[$];
+    stop_fetch(victim_line(line_number));
+    measure(victim_line(line_number), latency);
+    hit = latency <= HIT_LATENCY_LIMIT;
+    wait_ops(8, 200, $sformatf("%s, line %0d", what, line_number));
+    wait_quiet(20);
+    foreach (set_models[i]) begin
+      if ((way_of(set_models[i], line_number) >= 0) == hit) begin
+        kept.push_back(set_models[i]);
+      end
+    end
+    if (kept.size() == 0 && hit) begin
+      fail($sformatf("%s: line %0d at %h hit, which no tree pseudo-LRU with invalid ways first gives", what,
+                     line_number, victim_line(line_number)));
+    end
+    if (kept.size() == 0 && !hit) begin
+      fail($sformatf("%s: line %0d at %h missed, which no tree pseudo-LRU with invalid ways first gives", what,
+                     line_number, victim_line(line_number)));
+    end
+    set_models = kept;
+    if (hit) begin
+      model_hit(line_number);
+    end else begin
+      model_fill(line_number);
+    end
+  endtask
+
   // BIST
   task automatic poll_done(bit level, int unsigned start, output bit [7:0] status);
     forever begin
@@ -1023,6 +1169,27 @@ module uoc_tb;
       fail($sformatf("%s: status %02h fail %02h %02h %02h, expected status %02h fail %06h", what, status, tag, high,
                      low, expected_status, expected_fail));
     end
+  endtask
+
+  // A fault that appears only during one March element. The March starts about 25 cycles into the CONTROL write, so
+  // a window from cycle 120 to 620 of the write covers every read of the tag macros in element 1 and one from 520 to
+  // 1,400 every read in element 2, with no read of another element in either.
+  task automatic run_bist_late_fault(string macro, int fault_bit, bit fault_value, int from, int to,
+                                     output bit [7:0] status, output bit [7:0] low, output bit [7:0] high,
+                                     output bit [7:0] tag);
+    int cycles;
+    uoc_fault_pkg::fault_instance = "";
+    fork
+      run_bist(cycles, status, low, high, tag);
+      begin
+        step(from);
+        uoc_fault_pkg::fault_instance = macro;
+        uoc_fault_pkg::fault_bit = fault_bit;
+        uoc_fault_pkg::fault_value = fault_value;
+        step(to - from);
+        uoc_fault_pkg::fault_instance = "";
+      end
+    join
   endtask
 
   // CORE RESET PULSE
@@ -1750,6 +1917,14 @@ module uoc_tb;
     end
     uoc_fault_pkg::fault_instance = "";
 
+    // A collar must compare each read with the background of its element. A fault that shows only in element 1, at
+    // an odd bit, and one that shows only in element 2, at an even bit, each read as the complement of that
+    // background, so a collar that wrote and expected another value at that bit would miss them.
+    run_bist_late_fault("u_tag_ram_0", 201, 1'b1, 120, 620, status, low, high, tag);
+    check_bist("stuck-at-1 in tag macro 0 bit 201 during element 1", status, low, high, tag, 24'h01_0000);
+    run_bist_late_fault("u_tag_ram_0", 64, 1'b0, 520, 1400, status, low, high, tag);
+    check_bist("stuck-at-0 in tag macro 0 bit 64 during element 2", status, low, high, tag, 24'h01_0000);
+
     stop_fetch(STRAIGHT_BASE + 39'h1e0);
     warm(STRAIGHT_BASE, 128, 1'b1);
     expect_hit(STRAIGHT_BASE, "cache after BIST");
@@ -2009,6 +2184,10 @@ module uoc_tb;
     check_region(11, "line just filled");
 
     // Stale lines after a flush
+    // A miss here would fill its set and could evict a stale line before its own lookup, so the regions looked up lose
+    // their fetch access first. Each miss then gives a fetch-fault op, whose line is never cached. Regions 9 and 11
+    // are refilled afterwards, since both were valid in every set at the flush, so their old entries still sit in
+    // the tag words when the new code is filled.
     for (int r = 0; r < SET_REGIONS; r++) begin
       write_straight(set_line(r, 0), 64);
     end
@@ -2016,39 +2195,65 @@ module uoc_tb;
     redirect(STRAIGHT_BASE, 1'b1);
     wait_ops(8, 200, "flush after new code");
     wait_quiet(10);
-    fill_region(0);
+    for (int r = 0; r < SET_REGIONS; r++) begin
+      if (r != 9 && r != 11) begin
+        for (int set = 0; set < 64; set++) begin
+          set_access(set_line(r, set), ACCESS_NONE);
+        end
+      end
+    end
+    for (int r = 0; r < SET_REGIONS; r++) begin
+      if (r != 9 && r != 11) begin
+        for (int set = 0; set < 64; set++) begin
+          stop_fetch(set_line(r, set));
+          expect_miss(set_line(r, set), $sformatf("line cached before a flush, region %0d set %0d", r, set));
+        end
+      end
+    end
+    fill_region(9);
     fetch_rate(0, 0);
     for (int set = 0; set < 64; set++) begin
-      stop_fetch(set_line(1, set));
-      redirect(set_line(1, set));
+      stop_fetch(set_line(11, set));
+      redirect(set_line(11, set));
       wait_ops(8, 200, "line refilled after a flush");
       step(set % 3);
-      stop_fetch(set_line(0, 63));
+      stop_fetch(set_line(9, 63));
       if (set % 2 == 0) begin
         ready_low = 1'b1;
-        redirect(set_line(0, (set + 32) % 64));
+        redirect(set_line(9, (set + 32) % 64));
         step(6 + set % 16);
         ready_random(100);
       end else begin
-        redirect(set_line(0, (set + 1) % 64));
+        redirect(set_line(9, (set + 1) % 64));
       end
       wait_ops(16, 300, "stream while a refilled line waits");
       wait_quiet(10);
     end
-    check_region(0, "line refilled after a flush");
-    check_region(1, "line filled while a hit or a stream held the tag port");
+    check_region(9, "line refilled after a flush");
+    check_region(11, "line filled while a hit or a stream held the tag port");
 
-    // A miss here would fill its set and could evict a stale line before its own lookup, so the other regions lose
-    // their fetch access first. Each miss then gives a fetch-fault op, whose line is never cached.
-    for (int r = 2; r < SET_REGIONS; r++) begin
-      for (int set = 0; set < 64; set++) begin
-        set_access(set_line(r, set), ACCESS_NONE);
-      end
-    end
-    for (int r = 2; r < SET_REGIONS; r++) begin
-      for (int set = 0; set < 64; set++) begin
-        stop_fetch(set_line(r, set));
-        expect_miss(set_line(r, set), $sformatf("line cached before a flush, region %0d set %0d", r, set));
+    // Replacement order
+    // After a flush eight lines fill one set, and hits on all eight in a chosen order set every bit of its tree.
+    // Two more fills then take the way the tree points at and the way it points at after the first of them has
+    // touched it, and a lookup of each of the ten lines shows which two were evicted.
+    foreach (VICTIM_SETS[i]) begin
+      foreach (VICTIM_ORDERS[round]) begin
+        victim_set = VICTIM_SETS[i];
+        for (int n = 0; n < 10; n++) begin
+          write_straight(victim_line(n), 1);
+        end
+        model_flush();
+        for (int n = 0; n < 8; n++) begin
+          victim_fill(n, n == 0);
+        end
+        for (int k = 0; k < 8; k++) begin
+          victim_probe(VICTIM_ORDERS[round][k], $sformatf("set %0d, hit in order %0d", victim_set, round));
+        end
+        victim_fill(8);
+        victim_fill(9);
+        for (int n = 0; n < 10; n++) begin
+          victim_probe(n, $sformatf("set %0d, lookup after two fills in order %0d", victim_set, round));
+        end
       end
     end
   endtask
