@@ -77,7 +77,7 @@ Until the chains are stitched, each scan input takes its own flop's output, so e
   flop and no chain ends on it.
 - The four reset synchronizer flops have an asynchronous reset, have no scan twin and are on no chain.
 
-Results of run R2, from ``make check-scan-chains`` on the stitched netlist:
+Results of run R3, from the scan stage's log:
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +89,8 @@ Results of run R2, from ``make check-scan-chains`` on the stitched netlist:
      - 918 each
      - ``clk``
    * - 3, 4, 5
-     - 918 each
-     - ``clk``, lockup latch, ``ring_clk``
+     - 918 each, with 3, 35 and 8 ring flops first
+     - ``ring_clk``, lockup latch, ``clk``
    * - 7
      - 916
      - ``clk``
@@ -113,7 +113,7 @@ Clock trees
 - ``ring_clk`` gets its own small tree.
 - Global routing keeps the clock on M4 to M7.
 
-``flow/clock_report.tcl`` reports the arrival of the rising edge at every sink, late at SS and early at FF. In run R2:
+``flow/clock_report.tcl`` reports the arrival of the rising edge at every sink, late at SS and early at FF. In run R3:
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ Clock trees
      - SS skew (ps)
      - FF early, min to max (ps)
    * - ``clk`` flops
-     - 7,300
+     - 7,297
      - 342.6 to 389.2
      - 46.6
      - 170.8 to 204.2
@@ -132,12 +132,12 @@ Clock trees
      - 18
      - 365.1 to 387.1
      - 22.0
-     - 181.7 to 205.4
+     - 181.5 to 205.4
    * - ``ring_clk`` flops
-     - 49
-     - 98.8 to 104.4
-     - 5.6
-     - 45.9 to 49.9
+     - 52
+     - 99.5 to 105.4
+     - 5.9
+     - 46.2 to 50.4
 
 The macros' mean arrival is 18 ps after the flops'. The tree holds 981 buffers, 963 from the builder and 18 for the
 macros.
