@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
-read_db $build/route_repair.odb
+read_db $build/detailed_route.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/uoc_func.sdc
 set_propagated_clock [all_clocks]
@@ -21,8 +21,8 @@ set hold_guard 25.0
 set rounds 6
 
 # SRAM PIN PATHS
-# The paths into and out of the macros need 30 ps at SS. The last of them, and any setup miss that
-# the repair on extracted wires left, are mended by swapping their cells to the SLVT flavour of the
+# The paths into and out of the macros need 30 ps at SS. The last of them, and any setup miss on
+# the extracted wires, are mended by swapping their cells to the SLVT flavour of the
 # same size, which keeps every footprint and pin, so the routed wires stay as they are.
 set macro_inputs {}
 set macro_outputs {}
@@ -72,7 +72,7 @@ proc short_path_cells {} {
         -endpoint_path_count 1 -slack_max $limit]
     incr count [llength $out_of]
     lappend instances {*}[path_cells $out_of]
-    # setup misses left by the repair
+    # setup misses
     set late [find_timing_paths -path_delay max -corner ss -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $eco_margin]
     incr count [llength $late]

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route_repair.odb
+read_db $build/detailed_route.odb
 set block [ord::get_db_block]
 
 set applied 0
