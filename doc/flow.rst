@@ -41,7 +41,8 @@ Stages
      - detailed route at eight threads
    * - ``route_repair``
      - ``route_extract.tcl``, ``route_repair.tcl``
-     - extraction, slew, setup and hold repair on the extracted wires, and routing again of the nets it touched
+     - extraction, slew, setup and hold repair on the extracted wires, and routing again of the nets it touched, run
+       alone by ``make route_repair`` and not in the chain, since its route has not converged
    * - ``eco``
      - ``eco.tcl``, ``eco_apply.tcl``
      - SLVT swaps on the SRAM pin paths and the last setup misses, with extracted parasitics, without new wiring
@@ -165,10 +166,23 @@ estimates show none of these, so the stage after detailed routing repairs them o
 - ``route_extract.tcl`` extracts the routed database with the kit's rules and writes only the SPEF, since extraction
   drops the router's patches from the database in memory.
 - ``route_repair.tcl`` reads the routed database as written, reads that SPEF into SS and FF, and runs ``repair_design``
-  with a 10% slew margin, setup repair to 5 ps and hold repair to 10 ps, as the earlier stages do.
+  with a 10% slew margin and setup and hold repair to 0 ps. Extraction leaves no estimate to cover, and each added cell
+  disturbs the routed cells beside it.
 - Cells that repair did not add or resize are locked during legalization, so only the new and resized cells move.
 - Each net whose pins, cells or places changed loses its wires. An incremental global route gives those nets new guides,
   and the detailed router routes them while the rest keep their wires.
+- The nets of every cell within a micron of a changed cell, in its row or the rows next to it, lose their wires as
+  well, clock nets aside, and are routed again along their old guides. A new cell can take the access points of a
+  neighbour's pin, and the router then stops with DRT-1231 on a net that repair never touched. Where it still does,
+  the stage destroys that pin's net and routes again, up to twice.
+
+The first route repair of R3 worked to the margins of the earlier stages, 5 ps of setup and 10 ps of hold. It added
+124 hold buffers where extraction showed +2.3 ps of hold at FF, and its detailed route stopped after 14 minutes with
+DRT-1231 on the scan enable pin of a line builder flop. The second, with the margins of 0 and the neighbours' nets,
+added 18 slew buffers and resized 2 cells, and stopped on the same pin, which lay beside no changed cell. Its retry
+with that net destroyed ran all 64 passes and ended with 2,048 markers, most of them shorts on M2. The ECO stage
+therefore reads the detailed route, and the chain to GDS leaves the repair out until its detailed route converges. The layout of R3 keeps the 14 slew misses that
+the repair was to mend.
 
 A net that repair creates has no extraction. The resizer then takes it as a wire of no length, which is optimistic for
 setup on a long net. The ECO stage after it extracts the whole block again and judges every path on real wires.
@@ -176,7 +190,7 @@ setup on a long net. The ECO stage after it extracts the whole block again and j
 ECO
 ---
 
-The ECO stage reads the repaired database, extracts parasitics with the kit's rules, and takes every path to or from a
+The ECO stage reads the routed database, extracts parasitics with the kit's rules, and takes every path to or from a
 macro pin with under 33 ps of setup slack at SS, and every other path with under 3 ps. Each cell on those paths that has an SLVT twin of the same size is
 swapped to it, unless its output has under 25 ps of hold slack, since the hold buffers in front of the macro inputs lie
 on the same paths. A swap keeps the footprint and every pin, so no wire changes.
