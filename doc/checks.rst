@@ -220,7 +220,7 @@ take under a second each.
 Results
 -------
 
-On the final files of layout R2: ``final.odb`` with ``final.spef`` and ``final.v``.
+On the final files of layout R3: ``final.odb`` with ``final.spef`` and ``final.v``. The figures of R2 follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +231,16 @@ On the final files of layout R2: ``final.odb`` with ``final.spef`` and ``final.v
      - input
      - time
    * - ``check-sram-pins``
-     - PASS, into 47.6 ps at ``u_tag_ram_1`` ``addr_in[2]``, out of 49.8 ps at ``u_tag_ram_0`` ``rd_out[132]``, 0 of
+     - PASS, into 73.9 ps at ``u_tag_ram_1`` ``addr_in[5]``, out of 72.0 ps at ``u_tag_ram_0`` ``rd_out[154]``, 0 of
        3,248 pins under 30 ps, 32 untimed
      - final.odb, final.spef
      - 2 min
    * - ``check-slvt``
-     - PASS, 6.9% (5,100 of 74,100 cells)
+     - PASS, 6.9% (5,136 of 74,175 cells)
      - final.odb
      - 5 s
    * - ``check-scan-chains``
-     - PASS, 8 chains, 7,342 scan flops, longest 918. Chains 3, 4 and 5 go from ``clk`` to ``ring_clk`` through a
+     - PASS, 8 chains, 7,342 scan flops, longest 918. Chains 3, 4 and 5 go from ``ring_clk`` to ``clk`` through a
        lockup latch
      - final.v
      - 10 s
@@ -255,9 +255,10 @@ On the final files of layout R2: ``final.odb`` with ``final.spef`` and ``final.v
    * - ``check-march``
      - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
      - final.v
-     - 23 min
+     - 22 min
 
-The same checks passed on the netlist of R2's global route before routing ended.
+On R2 the same checks passed with the SRAM pins at +47.6 ps into and +49.8 ps out of the macros, 6.9% SLVT, and March
+C- in 5,206 cycles in 23 minutes. They also passed on the netlist of R2's global route before routing ended.
 
 On the placed database of P5 the SRAM check failed, with 86 pins under 30 ps and the worst at -1.9 ps into and -9.2 ps
 out of the macros, as the flow's own summary did.

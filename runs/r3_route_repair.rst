@@ -95,7 +95,10 @@ The ECO stage reads the detailed route again. On the extracted wires it took 97 
 under 33 ps and the few setup misses, and swapped 322 cells to SLVT, keeping 68 for hold. The final stage's summary,
 in a session of its own with the SPEF read into SS and FF::
 
-FINAL_SUMMARY
+    setup WNS 4.3 ps, TNS 0.0 ps at SS
+    hold WNS 2.3 ps at FF
+    tag loop slack 65.5 ps
+    SRAM pins slack: into 65.5 ps, out of 46.0 ps, against 30.0 ps: met
 
 .. list-table::
    :header-rows: 1
@@ -105,26 +108,29 @@ FINAL_SUMMARY
      - R3, routed and extracted
    * - setup WNS at SS (ps)
      - -50.6
-     - FINAL_SETUP
+     - +4.3
    * - hold WNS at FF (ps)
      - -27.6
-     - FINAL_HOLD
+     - +2.3
    * - tag loop (ps, 30 needed)
      - +42.5
-     - FINAL_TAG
+     - +65.5
    * - SRAM pins, into and out of (ps, 30 needed)
      - +42.5, +42.5
-     - FINAL_SRAM
+     - +65.5, +46.0
    * - slew over 0.32 ns at SS
      - 28 pins
-     - FINAL_SLEW
+     - 26 pins (S6)
    * - SLVT share of logic cells
      - 6.9%
-     - FINAL_SLVT
+     - 6.9%
 
-The ECO session's own summary read -1,265.5 ps of setup after the swaps, while a fresh session on the same database
-and SPEF read +4.3 ps and found no path under 0. We take the final stage's figures, which come from a fresh session
-and a fresh extraction, and list the ECO summary as unreliable after ``swapMaster``.
+Before the make run, the same ECO ran by hand on the same detailed route in a folder of its own. Its list of 322 swaps
+differed from the make run's in one cell (``_072894_`` in place of ``_072893_``) and in order, and its own summary
+read -1,265.5 ps of setup after the swaps, where the make run's read +4.3 ps. A fresh session on the hand run's
+database and SPEF read +4.3 ps and found no path under 0. The stage is therefore not exactly repeatable at four
+threads, and a summary taken in the session that swapped cells is not to be trusted. The figures here come from the
+final stage, a fresh session with a fresh extraction.
 
 What went unchecked
 -------------------

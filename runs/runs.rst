@@ -139,3 +139,53 @@ area without macros.
      - 0 in judged rules
      - 9,294
      - S3, the whole sign-off run of layout R2
+   * - S5
+     - 612e74c
+     - sign-off timing and crossings, shift resets held
+     - -50.6
+     - -585
+     - -29.4
+     - 0
+     - not run
+     - 9,294
+     - S5, resets held high in scan shift
+   * - R3
+     - 612e74c
+     - global route
+     - +2.5
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 9,300
+     - R3, the new scan order and repair on extracted wires
+   * - R3
+     - 612e74c
+     - routed, repair on extracted wires (not used)
+     - +1.7 (new nets unextracted)
+     - 0
+     - +2.3
+     - 0
+     - 2,048 router markers after 64 passes
+     - not recorded
+     - R3, the new scan order and repair on extracted wires
+   * - R3
+     - 612e74c
+     - routed, ECO, extracted
+     - +4.3
+     - 0
+     - +2.3
+     - 0
+     - 0 router violations
+     - 9,300
+     - R3, the new scan order and repair on extracted wires
+   * - S6
+     - 612e74c
+     - sign-off, three modes
+     - -2.7
+     - -8.4
+     - met
+     - 0
+     - 0 in judged rules
+     - 9,300
+     - S6, the whole sign-off run of layout R3
