@@ -927,21 +927,20 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
      - P6
    * - tag loop slack, SS
      - 30 ps
-     - +17.9 ps placed, +42.5 ps routed and extracted after the ECO
-     - P6, R2
+     - +17.9 ps placed, +65.5 ps routed and extracted after the ECO
+     - P6, R3
    * - worst slack at an SRAM pin, func, SS
      - 30 ps
-     - +17.9 ps in and -3.4 ps out placed, +47.6 and +49.8 ps routed and extracted after the ECO
-     - P6, R2
+     - +17.9 ps in and -3.4 ps out placed, +73.9 and +72.0 ps routed and extracted after the ECO
+     - P6, R3
    * - setup and hold, all modes
      - met
-     - setup -50.6 ps at SS in func and bist, hold -29.4 ps on three scan inputs, -754 ps from ``rst_n`` to
-       ``uop_valid`` in shift
-     - S3
+     - setup -2.7 ps at SS in func and bist on four paths from ``redirect_valid``, hold met
+     - S6
    * - SLVT share after routing
      - at most 32%
      - 6.9% of logic cells
-     - R2
+     - R3
    * - ``hit_ops_per_cycle``
      - at least 6
      - 6.00
@@ -961,11 +960,11 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
    * - longest scan chain
      - at most 1,000
      - 918 of eight chains
-     - R2
+     - R3
    * - static IR drop
      - 2.5% per rail
-     - not analysed, the power run could not fit the parasitics
-     - S3
+     - 2.72% on VDD and 2.69% on VSS at 112 mW
+     - S6
 
 The floorplan as built is 304.56 um wide, so M7 has 4,759 tracks and 1,587 of them are reserved, against the estimate of
 4,530 and 1,510 above.
