@@ -59,7 +59,8 @@ Views of layout R2
     corners: uop_valid clock-to-output at the lightest load 672.1 at the slow corner, 409.8 at the fast corner
     corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.62, voltages 0.63 and 0.77
 
-The two timing sessions took 166 s each with the 150 MB SPEF.
+The two timing sessions took 166 s each with the 150 MB SPEF. The figures further down come from the placed stand-in
+on which the views were first built.
 
 On layout R3 the same target passed every check again::
 
@@ -67,8 +68,6 @@ On layout R3 the same target passed every check again::
     abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
     corners: uop_valid clock-to-output at the lightest load 671.6 at the slow corner, 408.0 at the fast corner
     corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.61, voltages 0.63 and 0.77
- The figures further down come from the placed stand-in
-on which the views were first built.
 
 Making the views
 ----------------
