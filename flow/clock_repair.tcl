@@ -7,17 +7,18 @@ foreach pattern $dont_use {
 }
 
 # CONSTRAINTS WITH THE TREE
-# The port budgets count from the mean arrival at the registers, which exists only now.
+# The port budgets count from the mean arrival at the registers, which exists only now. The
+# constraints are read after the wire estimate, so that the arrival includes the tree's wires.
+load_parasitics
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints flow/constraints/uoc_func.sdc
 free_test_controls
 set_propagated_clock [all_clocks]
-load_parasitics
-estimate_parasitics -placement
 source flow/clock_report.tcl
 
 # TIMING REPAIR
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

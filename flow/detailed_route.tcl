@@ -1,8 +1,8 @@
 source flow/setup.tcl
 load_libraries
 read_db $build/global_route.odb
-# Detailed routing alone runs at eight threads, fixed so that runs repeat.
-set_thread_count 8
+# Detailed routing alone runs at twelve threads, fixed so that runs repeat.
+set_thread_count 12
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers end]

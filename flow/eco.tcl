@@ -2,9 +2,6 @@ source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
 read_db $build/detailed_route.odb
-set ::clock_tree_built 1
-read_constraints flow/constraints/uoc_func.sdc
-set_propagated_clock [all_clocks]
 load_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # The extraction annotates no corner by itself. The kit has one set of rules, so both corners read
@@ -13,10 +10,15 @@ write_spef $build/eco.spef
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build/eco.spef
 }
+# Sign-off counts the port budgets from the mean clock arrival on the extracted wires, so the
+# constraints are read only once the SPEF is in.
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set sram_margin 30.0
-set eco_margin 3.0
+set eco_margin 8.0
 set hold_guard 25.0
 set rounds 6
 

@@ -33,15 +33,16 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build/final.v
 
 # PARASITICS AND TIMING
-set ::clock_tree_built 1
-read_constraints flow/constraints/uoc_func.sdc
-set_propagated_clock [all_clocks]
 load_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build/final.spef
 }
+# The constraints follow the SPEF, as in the ECO stage, so the port budgets match sign-off's.
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+set_propagated_clock [all_clocks]
 set stage final
 source flow/stage_report.tcl
 write_sdc -no_timestamp $build/final.sdc

@@ -182,6 +182,8 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # pair, and the M6 to M9 stacks are one cut wide. The only M7 supply metal is then a landing on a
 # free track between the reserved ones. The kit's wide M6 to M7 via would spread each landing over
 # five tracks, so it is kept out of the stacks.
+# Each stack holds three cuts along the M7 track, 0.114 um apart, which the V6 and V8 spacing rules
+# both allow. A single cut gave about 23 ohm a stack and half of the static drop of layout R3.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -203,7 +205,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {27 * $m7_pi
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -max_rows 1 -dont_use_vias M7_M6widePWR1p152
+add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -max_rows 3 -cut_pitch {0.114 0.114} \
+    -dont_use_vias M7_M6widePWR1p152
 
 # The macros' supply pins are M4 bars across the whole macro. The core M5 straps pass over them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]

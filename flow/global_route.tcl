@@ -2,10 +2,6 @@ source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
 read_db $build/clock_repair.odb
-set ::clock_tree_built 1
-read_constraints flow/constraints/uoc_func.sdc
-free_test_controls
-set_propagated_clock [all_clocks]
 load_parasitics
 foreach pattern $dont_use {
     set_dont_use [get_lib_cells */$pattern]
@@ -24,9 +20,16 @@ set_global_routing_layer_adjustment M3-[lindex $signal_layers end] 0.10
 global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, here on the routed estimate of the tree.
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+free_test_controls
+set_propagated_clock [all_clocks]
+
 # TIMING REPAIR
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -16,7 +16,9 @@ estimate_parasitics -placement
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+# On the extracted wires of layout R3, sign-off found slews up to 0.384 ns where the estimates had
+# stayed under the 0.32 ns limit, so every repair here and after aims 20% under it.
+repair_design -slew_margin 20
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -2,14 +2,14 @@ source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
 read_db $build/detailed_route.odb
-set ::clock_tree_built 1
-read_constraints flow/constraints/uoc_func.sdc
-free_test_controls
-set_propagated_clock [all_clocks]
 load_parasitics
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build/detailed_route.spef
 }
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+free_test_controls
+set_propagated_clock [all_clocks]
 foreach pattern $dont_use {
     set_dont_use [get_lib_cells */$pattern]
 }

@@ -255,7 +255,7 @@ puts "lockup latches: $lockups"
 # scan_en is held in the functional mode, so it is freed for repair_design to buffer its 7,000 loads.
 free_test_controls
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 global_connect
 check_placement -verbose
