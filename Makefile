@@ -31,13 +31,17 @@ early: place
 # A recorded run passes SIGNOFF_FLAGS="--record -j 12".
 SIGNOFF_FLAGS ?=
 signoff:
+	set -e
 	$(MAKE) final
 	$(MAKE) views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # CI
+# Make runs each recipe as one shell script here, which without set -e would end on the status of its
+# last line alone.
 ci:
+	set -e
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
