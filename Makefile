@@ -40,9 +40,14 @@ signoff:
 # CI
 # Make runs each recipe as one shell script here, which without set -e would end on the status of its
 # last line alone.
+# The flow through placement runs beside the bench, coverage and mutants, which it does not read.
 ci:
 	set -e
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) place
+	mkdir -p build
+	$(MAKE) place > build/ci_place.log 2>&1 &
+	place=$$!
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants || { wait $$place; exit 1; }
+	wait $$place || { tail -n 40 build/ci_place.log; echo "ci: the flow through placement failed"; exit 1; }
+	cat build/ci_place.log
 	$(MAKE) check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb
