@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend.tcl
 load_libraries
-read_db $build/detailed_route.odb
+read_db $build/route_repair.odb
 load_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # The extraction annotates no corner by itself. The kit has one set of rules, so both corners read
@@ -111,10 +111,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {!$changed} break
 }
 puts "eco: $swapped cells swapped"
-
-# REPORTS
-set stage eco
-source flow/stage_report.tcl
 
 # SWAP LIST
 # Extraction drops the router's patches from the database in memory, so this session writes only

@@ -1,5 +1,7 @@
 source flow/setup.tcl
-read_db $build/detailed_route.odb
+source flow/backend.tcl
+load_libraries
+read_db $build/route_repair.odb
 set block [ord::get_db_block]
 
 set applied 0
@@ -17,3 +19,17 @@ proc swap {name master} {
 source $build/eco_swaps.tcl
 puts "eco: applied $applied swaps"
 write_db $build/eco.odb
+
+# REPORTS
+# The session that swaps read a setup WNS of -1,179 ps on R4 where a fresh one read +14.1 ps, so the
+# report comes from here. A swap keeps every pin and wire, so the SPEF of the unswapped database
+# still holds.
+load_parasitics
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/eco.spef
+}
+set ::clock_tree_built 1
+read_constraints flow/constraints/uoc_func.sdc
+set_propagated_clock [all_clocks]
+set stage eco
+source flow/stage_report.tcl

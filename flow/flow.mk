@@ -126,8 +126,7 @@ $(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/route_repair.stamp | $(FLOW_BUILD)
 route_repair: $(FLOW_BUILD)/route_repair.odb
 
 # ECO
-# The route repair stage is not in the chain, since its detailed route did not converge on R3.
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/detailed_route.odb flow/eco.tcl flow/eco_apply.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route_repair.odb flow/eco.tcl flow/eco_apply.tcl flow/stage_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
 	$(flow_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp | $(FLOW_BUILD)/lib/unpacked

@@ -83,10 +83,6 @@ check_placement -verbose
 
 # DIRTY NETS
 set dirty {}
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set reach 1000
-set changed_rows {}
 foreach instance [$block getInsts] {
     set name [$instance getName]
     set now [list [[$instance getMaster] getName] {*}[$instance getLocation]]
@@ -96,38 +92,6 @@ foreach instance [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set dirty [$net getName] $net
         }
-    }
-    set box [$instance getBBox]
-    dict lappend changed_rows [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-
-# NEIGHBOURS
-# A new or moved cell can take the access points of the pins beside it, and the router then stops
-# with DRT-1231 on a net that repair never touched. The nets of every cell within a micron of a
-# changed cell in its row or the rows next to it lose their wires too, clock nets aside, and are
-# routed again along their guides.
-set neighbours 0
-foreach instance [$block getInsts] {
-    if {[[$instance getMaster] isBlock]} continue
-    set box [$instance getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    set near 0
-    foreach nearby_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $changed_rows $nearby_row]} continue
-        foreach span [dict get $changed_rows $nearby_row] {
-            if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-                set near 1
-                break
-            }
-        }
-        if {$near} break
-    }
-    if {!$near} continue
-    incr neighbours
-    foreach terminal [$instance getITerms] {
-        set net [$terminal getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        dict set dirty [$net getName] $net
     }
 }
 foreach net [$block getNets] {
@@ -143,45 +107,25 @@ dict for {name net} $dirty {
         odb::dbWire_destroy $wire
     }
 }
-puts "route repair: [llength $locked] cells locked, $neighbours cells beside changed ones, [dict size $dirty] nets to route again"
+puts "route repair: [llength $locked] cells locked, [dict size $dirty] nets with new guides"
 
 # ROUTE AGAIN
 global_route -end_incremental -congestion_report_file $build/route_repair_congestion.rpt
 global_connect
 check_supplies
-# Where the router still finds a pin without access, that pin's net loses its wires and the route
-# runs again, up to twice.
-set_thread_count 8
-for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $build/route_repair_drc.rpt -droute_end_iter 64 -verbose 1 \
-        -save_guide_updates} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {!$failed} break
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt > 2 || ![llength $pins]} {
-        error "route repair: detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-        # the router prints the name with its brackets escaped
-        set slash [string last / $pin]
-        set instance_name [string range $pin 0 [expr {$slash - 1}]]
-        set instance [$block findInst $instance_name]
-        if {$instance eq "NULL"} {
-            set instance [$block findInst [string map {\\ {}} $instance_name]]
-        }
-        if {$instance eq "NULL"} {
-            error "route repair: pin $pin of DRT-1231 not found"
-        }
-        set net [[$instance findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "route repair: attempt $attempt stopped at $pin, net [$net getName] routed again"
+# The incremental route of R3 and of R4 stopped with DRT-1231 on the scan enable pin of a line
+# builder flop that repair had not touched, and R3's retry with that net destroyed did not converge.
+# Every signal wire is therefore destroyed and the whole block routed again along its guides, as
+# the detailed route stage routed it, which converged there.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
+set_thread_count 12
+detailed_route -output_drc $build/route_repair_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
 check_antennas -report_file $build/route_repair_antenna.rpt
 set_thread_count 4
 
