@@ -25,8 +25,8 @@ early: place
 
 # SIGN-OFF
 # The whole run from a clean checkout: flow to GDS, the hand-off views, the sign-off command in every
-# mode, and the project's own checks. The command exits 0 with SIGNOFF OPEN while misses stand in
-# signoff/pending, so make then goes on to the own checks.
+# mode, and the project's own checks. The own checks run whatever the command's verdict, and make
+# then fails if the command failed.
 .PHONY: signoff
 # A recorded run passes SIGNOFF_FLAGS="--record -j 12".
 SIGNOFF_FLAGS ?=
@@ -34,8 +34,10 @@ signoff:
 	set -e
 	$(MAKE) final
 	$(MAKE) views
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	status=0
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?
 	$(MAKE) checks
+	exit $$status
 
 # CI
 # Make runs each recipe as one shell script here, which without set -e would end on the status of its
