@@ -220,7 +220,8 @@ take under a second each.
 Results
 -------
 
-On the final files of layout R3: ``final.odb`` with ``final.spef`` and ``final.v``. The figures of R2 follow the table.
+On the final files of layout R5, the signed-off one: ``final.odb`` with ``final.spef`` and ``final.v``, in the run of
+S8. The figures of R3 and R2 follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +232,12 @@ On the final files of layout R3: ``final.odb`` with ``final.spef`` and ``final.v
      - input
      - time
    * - ``check-sram-pins``
-     - PASS, into 73.9 ps at ``u_tag_ram_1`` ``addr_in[5]``, out of 72.0 ps at ``u_tag_ram_0`` ``rd_out[154]``, 0 of
+     - PASS, into 80.5 ps at ``u_tag_ram_1`` ``addr_in[5]``, out of 80.5 ps at ``u_tag_ram_0`` ``rd_out[27]``, 0 of
        3,248 pins under 30 ps, 32 untimed
      - final.odb, final.spef
      - 2 min
    * - ``check-slvt``
-     - PASS, 6.9% (5,136 of 74,175 cells)
+     - PASS, 7.1% (5,226 of 74,115 cells)
      - final.odb
      - 5 s
    * - ``check-scan-chains``
@@ -247,16 +248,18 @@ On the final files of layout R3: ``final.odb`` with ``final.spef`` and ``final.v
    * - ``check-scan-shift``
      - PASS, 8 of 8 chains in 1,174 shift cycles
      - final.v
-     - 2.2 min
+     - 58 s
    * - ``check-reset-state``
      - PASS, no unknown control output in 364 core and 76 ring samples
      - final.v
-     - 44 s
+     - 17 s
    * - ``check-march``
      - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
      - final.v
-     - 22 min
+     - 12 min
 
+On R3 the same checks passed with the SRAM pins at +73.9 ps into and +72.0 ps out of the macros, 6.9% SLVT (5,136 of
+74,175 cells), and March C- in 5,206 cycles in 22 minutes.
 On R2 the same checks passed with the SRAM pins at +47.6 ps into and +49.8 ps out of the macros, 6.9% SLVT, and March
 C- in 5,206 cycles in 23 minutes. They also passed on the netlist of R2's global route before routing ended.
 

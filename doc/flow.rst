@@ -38,14 +38,15 @@ Stages
      - global route on M2 to M7, repair with global-route parasitics, antenna check
    * - ``detailed_route``
      - ``detailed_route.tcl``
-     - detailed route at eight threads
+     - detailed route at twelve threads
    * - ``route_repair``
      - ``route_extract.tcl``, ``route_repair.tcl``
-     - extraction, slew, setup and hold repair on the extracted wires, and routing again of the nets it touched, run
-       alone by ``make route_repair`` and not in the chain, since its route has not converged
+     - extraction, slew, setup and hold repair on the extracted wires, new guides for the nets it touched, and a
+       detailed route of the whole block again along the guides
    * - ``eco``
      - ``eco.tcl``, ``eco_apply.tcl``
-     - SLVT swaps on the SRAM pin paths and the last setup misses, with extracted parasitics, without new wiring
+     - SLVT swaps on the SRAM pin paths and the last setup misses, with extracted parasitics, without new wiring, and
+       the stage's timing report from the session that applies them
    * - ``final``
      - ``final.tcl``, ``stream.py``
      - fill, database, DEF, netlist, SPEF, SDC and GDS
@@ -78,7 +79,7 @@ Until the chains are stitched, each scan input takes its own flop's output, so e
   flop and no chain ends on it.
 - The four reset synchronizer flops have an asynchronous reset, have no scan twin and are on no chain.
 
-Results of run R3, from the scan stage's log:
+Results of layouts R3 to R5, from the scan stage's log:
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +115,8 @@ Clock trees
 - ``ring_clk`` gets its own small tree.
 - Global routing keeps the clock on M4 to M7.
 
-``flow/clock_report.tcl`` reports the arrival of the rising edge at every sink, late at SS and early at FF. In run R3:
+``flow/clock_report.tcl`` reports the arrival of the rising edge at every sink, late at SS and early at FF. In layout
+R5, whose stages up to the detailed route are those of R4:
 
 .. list-table::
    :header-rows: 1
@@ -126,21 +128,21 @@ Clock trees
      - FF early, min to max (ps)
    * - ``clk`` flops
      - 7,297
-     - 342.6 to 389.2
-     - 46.6
-     - 170.8 to 204.2
+     - 342.5 to 396.4
+     - 53.9
+     - 171.2 to 210.4
    * - ``clk`` macros
      - 18
-     - 365.1 to 387.1
-     - 22.0
-     - 181.5 to 205.4
+     - 363.8 to 387.6
+     - 23.8
+     - 181.7 to 205.5
    * - ``ring_clk`` flops
      - 52
      - 99.5 to 105.4
      - 5.9
      - 46.2 to 50.4
 
-The macros' mean arrival is 18 ps after the flops'. The tree holds 981 buffers, 963 from the builder and 18 for the
+The macros' mean arrival is 18.4 ps after the flops'. The tree holds 983 buffers, 965 from the builder and 18 for the
 macros.
 
 Routing
@@ -161,7 +163,9 @@ Repair on extracted wires
 Layout R2 lost 55 ps of setup from the global-route estimate to extraction, at ``decode_start`` and its fanout into the
 line builder. Its hold missed on three scan inputs, where the clock reached the first flop of the chain about 30 ps
 after the reference register of the port budget. Its slew passed 0.32 ns on 28 pins at SS. The global route's
-estimates show none of these, so the stage after detailed routing repairs them on the extracted wires.
+estimates show none of these, so the stage after detailed routing repairs them on the extracted wires. Since layout R4,
+every electrical repair before routing aims 20% under the slew limit. The worst slew of R3, 0.384 ns, was 20% over the
+limit on a net that the estimates had kept under it.
 
 - ``route_extract.tcl`` extracts the routed database with the kit's rules and writes only the SPEF, since extraction
   drops the router's patches from the database in memory.
@@ -169,20 +173,23 @@ estimates show none of these, so the stage after detailed routing repairs them o
   with a 10% slew margin and setup and hold repair to 0 ps. Extraction leaves no estimate to cover, and each added cell
   disturbs the routed cells beside it.
 - Cells that repair did not add or resize are locked during legalization, so only the new and resized cells move.
-- Each net whose pins, cells or places changed loses its wires. An incremental global route gives those nets new guides,
-  and the detailed router routes them while the rest keep their wires.
-- The nets of every cell within a micron of a changed cell, in its row or the rows next to it, lose their wires as
-  well, clock nets aside, and are routed again along their old guides. A new cell can take the access points of a
-  neighbour's pin, and the router then stops with DRT-1231 on a net that repair never touched. Where it still does,
-  the stage destroys that pin's net and routes again, up to twice.
+- Each net whose pins, cells or places changed loses its wires, and an incremental global route gives those nets new
+  guides.
+- Every signal net then loses its wires, and the detailed router routes the whole block again along the guides. This
+  costs as much as the detailed route stage, 38 minutes at twelve threads on R5, and converged there as it did in that
+  stage.
 
 The first route repair of R3 worked to the margins of the earlier stages, 5 ps of setup and 10 ps of hold. It added
 124 hold buffers where extraction showed +2.3 ps of hold at FF, and its detailed route stopped after 14 minutes with
 DRT-1231 on the scan enable pin of a line builder flop. The second, with the margins of 0 and the neighbours' nets,
 added 18 slew buffers and resized 2 cells, and stopped on the same pin, which lay beside no changed cell. Its retry
-with that net destroyed ran all 64 passes and ended with 2,048 markers, most of them shorts on M2. The ECO stage
-therefore reads the detailed route, and the chain to GDS leaves the repair out until its detailed route converges. The layout of R3 keeps the 14 slew misses that
-the repair was to mend.
+with that net destroyed ran all 64 passes and ended with 2,048 markers, most of them shorts on M2. Layout R3 therefore
+left the repair out of the chain and kept the 14 slew misses that it was to mend.
+
+On R4 the repair added two slew buffers and resized one cell, and its incremental route stopped again with DRT-1231
+on the scan enable pin of another line builder flop, ``open_ops[3][60]``, which no changed cell was near. We stopped
+the retry and route the whole block again instead, as below. That route of R5 ended with no violation after nine
+passes, and the repair is back in the chain.
 
 A net that repair creates has no extraction. The resizer then takes it as a wire of no length, which is optimistic for
 setup on a long net. The ECO stage after it extracts the whole block again and judges every path on real wires.
@@ -191,8 +198,8 @@ ECO
 ---
 
 The ECO stage reads the routed database, extracts parasitics with the kit's rules, and takes every path to or from a
-macro pin with under 33 ps of setup slack at SS, and every other path with under 3 ps. Each cell on those paths that has an SLVT twin of the same size is
-swapped to it, unless its output has under 25 ps of hold slack, since the hold buffers in front of the macro inputs lie
+macro pin with under 38 ps of setup slack at SS, and every other path with under 8 ps. Each cell on those paths that has an
+SLVT twin of the same size is swapped to it, unless its output has under 25 ps of hold slack, since the hold buffers in front of the macro inputs lie
 on the same paths. A swap keeps the footprint and every pin, so no wire changes.
 
 Extraction drops the router's patches from the database in memory. The stage therefore decides in one session and
@@ -200,9 +207,21 @@ writes only the list of swaps, and ``eco_apply.tcl`` makes them on the routed da
 of R2 wrote its database after extraction, and the sign-off run S3 found the lost patches as corner spacing and V1
 enclosure markers.
 
+The stage reads the constraints only after the SPEF. The port budgets count from the mean clock arrival at the registers,
+which sign-off takes on the extracted wires. Read before the SPEF, the budgets of R3 came from a clock without wires, and
+the ECO and final stages saw +4.3 ps where sign-off found -2.7 ps on four paths from ``redirect_valid``. The margin of
+8 ps, in place of the 3 ps of R3, covers the ECO's own spread, since two runs of it on one database chose swap lists
+that differed by a cell. The clock repair and global route stages read the constraints after their wire estimate for
+the same reason.
+
 ``extract_parasitics`` annotates no timing corner by itself, so the stage writes the SPEF and reads it into SS and FF.
 Without that, the first ECO of R2 timed the routed block without wires, saw +136 ps of setup and swapped nothing. With
 it, the ECO of R2 took 67 paths under 33 ps and swapped 264 cells, keeping 62 for hold.
+
+On R5 the ECO took 86 paths and swapped 348 cells, keeping 56 for hold. Its report now comes from the session that
+applies the swaps, with the SPEF of the unswapped database, which still holds since a swap keeps every wire. On R4 the
+session that swapped read a setup WNS of -1,179 ps where a fresh session on the same files read +14.1 ps. On R5 the ECO
+report and the final stage both read +8.1 ps.
 
 Fill and outputs
 ----------------

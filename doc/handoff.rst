@@ -69,6 +69,14 @@ On layout R3 the same target passed every check again::
     corners: uop_valid clock-to-output at the lightest load 671.6 at the slow corner, 408.0 at the fast corner
     corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.61, voltages 0.63 and 0.77
 
+So it did on layout R5, the signed-off one, where each timing session read one corner::
+
+    wires: 75310 nets, 514 M7 shapes
+    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
+    corner SS: setup WNS 8.6 ps, hold WNS 22.8 ps, uop_valid arrival 706.2 ps
+    corner FF: setup WNS 163.5 ps, hold WNS 2.6 ps, uop_valid arrival 429.6 ps
+    corners: uop_valid clock-to-output at the lightest load 676.3 at the slow corner, 411.1 at the fast corner
+
 Making the views
 ----------------
 

@@ -727,7 +727,8 @@ Power grid
 
 - M1 and M2 rails follow the rows.
 - M5 straps run north to south and M6 straps east to west. Over the macros the M5 straps land on the macros' M4 supply pins.
-- M7 carries only via landings between the reserved tracks.
+- M7 carries only via landings between the reserved tracks. Each landing is one track wide and holds three cuts in a
+  column along the track, and the stack from M6 to M9 has three V6, three V7 and two V8 cuts.
 - An M8 and M9 mesh carries the supply across the block, and its straps are the block's power pins.
 - Static IR drop must stay within 2.5% on each rail, 15.75 mV at 0.63 V. The block is one level, so the whole allowance is its
   own, measured from its M8 and M9 pins.
@@ -735,6 +736,13 @@ Power grid
 For the drop analysis each op-slot macro draws 1.8 mW and each tag macro 2.4 mW, 33.6 mW or about 53 mA in all. An op-slot
 macro draws 2.56 W/mm2 over its 702 um2 and a tag macro 1.54 W/mm2, so the rows of op-slot macros are the densest load and
 get the M5 and M6 straps at the closest pitch. The cells' power comes from the activity of the sustained workload run.
+
+The stacks from M6 to M9 carry the whole current of the block. Each net has 420 of them, one where an M9 strap crosses
+an M6 strap of its net, so at 112 mW (about 160 mA) each stack passes about 0.38 mA on average and more beside the
+macro rows. With the platform's cut resistances of 8.2 ohm for V6 and V7 and 6.3 ohm for V8, a stack of single cuts
+has 22.7 ohm and drops 8.6 mV at that mean current, about half of the allowance. Three, three and two cuts give
+8.6 ohm and 3.3 mV. Layout R3 had single cuts and missed the limit by 0.2 points. Layout R5, with three, drops 1.52% (10.6 mV) at
+the same power in run S8.
 
 Clock tree
 ~~~~~~~~~~
@@ -927,20 +935,20 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
      - P6
    * - tag loop slack, SS
      - 30 ps
-     - +17.9 ps placed, +65.5 ps routed and extracted after the ECO
-     - P6, R3
+     - +17.9 ps placed, +71.5 ps routed and extracted after the ECO
+     - P6, R5
    * - worst slack at an SRAM pin, func, SS
      - 30 ps
-     - +17.9 ps in and -3.4 ps out placed, +73.9 and +72.0 ps routed and extracted after the ECO
-     - P6, R3
+     - +17.9 ps in and -3.4 ps out placed, +80.5 and +80.5 ps routed and extracted after the ECO
+     - P6, R5
    * - setup and hold, all modes
      - met
-     - setup -2.7 ps at SS in func and bist on four paths from ``redirect_valid``, hold met
-     - S6
+     - setup +7.8 ps at SS in func and bist, hold +2.5 ps at FF
+     - S8
    * - SLVT share after routing
      - at most 32%
-     - 6.9% of logic cells
-     - R3
+     - 7.1% of logic cells
+     - R5
    * - ``hit_ops_per_cycle``
      - at least 6
      - 6.00
@@ -960,11 +968,11 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
    * - longest scan chain
      - at most 1,000
      - 918 of eight chains
-     - R3
+     - R5
    * - static IR drop
      - 2.5% per rail
-     - 2.72% on VDD and 2.69% on VSS at 112 mW
-     - S6
+     - 1.52% on VDD and 1.49% on VSS at 112 mW, with three-cut stacks from M6 to M9 (2.72% with single cuts in S6)
+     - S8
 
 The floorplan as built is 304.56 um wide, so M7 has 4,759 tracks and 1,587 of them are reserved, against the estimate of
 4,530 and 1,510 above.

@@ -189,3 +189,53 @@ area without macros.
      - 0 in judged rules
      - 9,300
      - S6, the whole sign-off run of layout R3
+   * - R4
+     - 612e74c
+     - global route
+     - +5.3
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 9,306
+     - R4, three-cut supply stacks, slew margin and budgets on extracted wires
+   * - R4
+     - 612e74c
+     - routed, ECO, extracted
+     - +14.1
+     - 0
+     - +2.2
+     - 0
+     - 0 router violations
+     - 9,306
+     - R4, three-cut supply stacks, slew margin and budgets on extracted wires
+   * - S7
+     - 612e74c
+     - sign-off, three modes
+     - +14.1
+     - 0
+     - +2.2
+     - 0
+     - 0 in judged rules
+     - 9,306
+     - S7, the whole sign-off run of layout R4
+   * - R5
+     - 612e74c
+     - routed, repair, routed again, ECO, extracted
+     - +8.1
+     - 0
+     - +2.5
+     - 0
+     - 0 router violations
+     - 9,307
+     - R5, route repair with the whole block routed again
+   * - S8
+     - 612e74c
+     - sign-off, three modes, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +2.5
+     - 0
+     - 0 in judged rules
+     - 9,307
+     - S8, the whole sign-off run of layout R5
