@@ -74,3 +74,9 @@ max = 6
 [[goal]]
 figure = "bench_max_bist_cycles"         # March C- on all 18 macros, over the ring
 max = 8000
+
+# OUTLINE
+# The 2:1 outline at 52% starting utilization of the frozen RTL, with the 2.16 um margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 46710
