@@ -6,7 +6,6 @@
     "rtl/uoc_bank_mux.sv",
     "rtl/uoc_bist_controller.sv",
     "rtl/uoc_build_path.sv",
-    "rtl/uoc_clock_gate.sv",
     "rtl/uoc_decoder.sv",
     "rtl/uoc_expander.sv",
     "rtl/uoc_fetch_register.sv",

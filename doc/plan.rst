@@ -42,7 +42,7 @@ line cache. Only one of them feeds the queue at a time.
      - looks up, fills and replays lines, queues ops and drives the east port
    * - ring, BIST and wrappers
      - ``uoc_ring_node``, ``uoc_bist_controller``, ``uoc_tag_ram``, ``uoc_slot_ram``, ``uoc_synchronizer``,
-       ``uoc_reset_synchronizer``, ``uoc_clock_gate``
+       ``uoc_reset_synchronizer``
      - ring registers, March C- on the 18 macros, macro collars, crossings and resets
 
 Build path
@@ -584,8 +584,18 @@ Scan
 - A chain holds one clock domain, or changes domain once through a lockup latch. The ring-domain flops sit at the end of one
   chain behind a lockup latch.
 - No chain ends on a synchronizer's first stage. The reset synchronizers' flops stay out of the chains.
-- ``test_mode`` drives the clock gates' test enable, so every flop shifts.
+- ``test_mode`` bypasses the reset synchronizers, so scan capture controls each reset domain.
 - The scan ports stand in the RTL, with ``scan_out`` tied low until insertion.
+
+Clock gating
+~~~~~~~~~~~~
+
+The block gates no clock in this release. The wide registers that load on an enable (the line register's ops, the queue
+entries, the fill engine's line and the fetch register) take their enables from the late east and north inputs or from the
+accept of the line register, and an integrated clock gate would need that enable a setup time before the clock rises
+instead of before the flop's edge. The tree builder also balances gated branches against free ones only coarsely. The whole
+clock tree drew 9.1 mW of the 112.0 mW at TT in run S8, so gating would save part of that at best. It is listed as not done
+in the README.
 
 Floorplan
 ---------

@@ -262,9 +262,6 @@ Wrappers and crossings
    * - ``uoc_reset_synchronizer``
      - two flops with asynchronous clear, released at the second edge. In ``test_mode`` the reset pin drives the domain
        directly.
-   * - ``uoc_clock_gate``
-     - a latch open while the clock is low, holding ``enable`` or ``test_enable``, and an AND with the clock. Synthesis maps
-       it to the library's integrated clock gate.
 
 The macros' read data is valid in the cycle after the read and is not held. The wrappers pass ``rd_out`` through, so a user
 that needs the data longer registers it.

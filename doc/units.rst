@@ -18,7 +18,7 @@ the block every flop has a synchronous, active-high ``reset`` from its domain's 
        ``uoc_replacement``, ``uoc_bank_mux``, ``uoc_line_register``, ``uoc_uop_queue``, ``uoc_output_stage``
    * - ring, BIST and wrappers
      - ``uoc_ring_node``, ``uoc_bist_controller``, ``uoc_tag_ram``, ``uoc_slot_ram`` (both with the BIST collar),
-       ``uoc_synchronizer``, ``uoc_reset_synchronizer``, ``uoc_clock_gate``
+       ``uoc_synchronizer``, ``uoc_reset_synchronizer``
 
 Build path
 ----------

@@ -40,7 +40,7 @@ $(FLOW_BUILD)/lib/unpacked: $(FLOW_LIBRARIES)
 # synth.tcl reads the same list: RTL_FILES from the environment, else design.json, else rtl/*.sv.
 FLOW_RTL := $(or $(RTL_FILES),$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv))))
 
-$(FLOW_BUILD)/synth.stamp: $(FLOW_RTL) $(wildcard design.json) flow/synth.tcl flow/setup.tcl flow/clock_gate_cell.v flow-always
+$(FLOW_BUILD)/synth.stamp: $(FLOW_RTL) $(wildcard design.json) flow/synth.tcl flow/setup.tcl flow-always
 	$(flow_stamp)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp | $(FLOW_BUILD)/lib/unpacked

@@ -20,8 +20,6 @@ if {[info exists ::env(RTL_FILES)]} {
     set defines {}
 }
 
-# The flow's own cell-level clock gate replaces the behavioural wrapper.
-set sources [lsearch -all -inline -not $sources */uoc_clock_gate.sv]
 set slang_options {}
 foreach folder $include_folders {
     lappend slang_options -I $folder
@@ -47,7 +45,6 @@ foreach pattern $dont_use {
 }
 
 # ELABORATION
-read_verilog flow/clock_gate_cell.v
 read_slang --top $design {*}$slang_options {*}$sources
 hierarchy -check -top $design
 chformal -remove
