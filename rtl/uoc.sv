@@ -1,6 +1,6 @@
 // Micro-op cache and decode front end of one RISC-V core.
 module uoc #(
-  parameter int QUEUE_DEPTH = 12        // 8 to 16
+  parameter int QUEUE_DEPTH = 8         // 8 to 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -99,6 +99,7 @@ module uoc #(
   logic [511:0] read_ops;
   logic [3:0]   read_count;
   logic         read_accept;
+  logic         read_drop;
 
   logic [511:0] register_ops;
   logic [3:0]   register_count;
@@ -272,6 +273,7 @@ module uoc #(
     .read_ops           (read_ops),
     .read_count         (read_count),
     .read_accept        (read_accept),
+    .read_drop          (read_drop),
     .bist_select        (bist_select),
     .bist_enable        (bist_enable),
     .bist_write         (bist_write),
@@ -299,6 +301,7 @@ module uoc #(
     .read_ops            (read_ops),
     .read_count          (read_count),
     .read_accept         (read_accept),
+    .read_drop           (read_drop),
     .group_valid         (group_valid),
     .group_count         (group_count),
     .group_ops           (group_ops),

@@ -42,7 +42,8 @@ module uoc_line_cache (
   output logic         read_valid,
   output logic [511:0] read_ops,
   output logic [3:0]   read_count,
-  input  logic         read_accept,       // the line register takes the line at this edge
+  input  logic         read_accept,       // the line register accepts the line, from flops
+  input  logic         read_drop,         // late, the accepted line was not taken and is read again
 
   // BIST
   input  logic         bist_select,
@@ -97,6 +98,19 @@ module uoc_line_cache (
 
   logic [5:0]   read_set;
   logic [2:0]   read_way;
+  logic         data_valid;
+  logic         dropped;
+  logic [5:0]   previous_set;
+  logic [2:0]   previous_way;
+  logic [3:0]   previous_count;
+  logic         back_valid;
+  logic [5:0]   back_set;
+  logic [2:0]   back_way;
+  logic [3:0]   back_count;
+  logic         back_read;
+  logic [7:0]   previous_address;
+  logic [7:0]   back_address;
+  logic [7:0]   queue_address;
   logic         advance;
   logic         replay;
   logic         data_read;
@@ -270,7 +284,7 @@ module uoc_line_cache (
   assign hit_push = lookup_hit;
   assign hit_head = hit_queue[hit_read_pointer];
   assign hits_queued = hit_queue_count != 2'd0;
-  assign hit_pop = advance & hits_queued;
+  assign hit_pop = advance & !back_valid & hits_queued;
 
   always_ff @(posedge clk) begin
     if (reset | redirect) begin
@@ -299,16 +313,23 @@ module uoc_line_cache (
   end
 
   // DATA READ
-  // The macros do not hold their read data, so a line that the line register cannot take is read again.
-  assign advance = !read_valid | read_accept;
+  // The macros do not hold their read data, so a line that the line register does not accept is read again at
+  // once. A line that it accepted and then dropped at the edge, because rename stalled, is read again one cycle
+  // later from the previous register. The macros then show the line read after it, which is hidden and kept for
+  // a second read in the back register, so lines still leave in lookup order.
+  assign read_valid = data_valid & !dropped;
+  assign advance = !dropped & (!read_valid | read_accept);
   assign replay = read_valid & !read_accept;
-  assign data_read = replay | hit_pop;
+  assign back_read = advance & back_valid;
+  assign data_read = dropped | replay | back_read | hit_pop;
 
   always_ff @(posedge clk) begin
     if (reset | redirect) begin
-      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+      dropped <= 1'b0;
     end else begin
-      read_valid <= data_read;
+      data_valid <= data_read;
+      dropped <= read_drop;
     end
   end
 
@@ -317,6 +338,14 @@ module uoc_line_cache (
       read_set <= '0;
       read_way <= '0;
       read_count <= '0;
+    end else if (dropped) begin
+      read_set <= previous_set;
+      read_way <= previous_way;
+      read_count <= previous_count;
+    end else if (back_read) begin
+      read_set <= back_set;
+      read_way <= back_way;
+      read_count <= back_count;
     end else if (hit_pop) begin
       read_set <= hit_head[5:0];
       read_way <= hit_head[8:6];
@@ -324,7 +353,50 @@ module uoc_line_cache (
     end
   end
 
-  assign hits_pending = lookup_valid | (hit_queue_count != 2'd0) | read_valid;
+  // PREVIOUS AND BACK REGISTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_set <= '0;
+      previous_way <= '0;
+      previous_count <= '0;
+    end else if (read_accept) begin
+      previous_set <= read_set;
+      previous_way <= read_way;
+      previous_count <= read_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | redirect) begin
+      back_valid <= 1'b0;
+    end else if (dropped) begin
+      back_valid <= data_valid;
+    end else if (back_read) begin
+      back_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      back_set <= '0;
+      back_way <= '0;
+      back_count <= '0;
+    end else if (dropped) begin
+      back_set <= read_set;
+      back_way <= read_way;
+      back_count <= read_count;
+    end
+  end
+
+  // DROP CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!read_drop | read_accept);
+      assert (!dropped | !back_valid);
+    end
+  end
+
+  assign hits_pending = lookup_valid | (hit_queue_count != 2'd0) | data_valid | dropped | back_valid;
   assign hit_path_idle = !pending_valid & !hits_pending;
   assign cache_idle = !hits_pending & fill_idle & !valid_pending;
 
@@ -433,11 +505,15 @@ module uoc_line_cache (
   // The line register's accept decides late whether the last line is read again, so it is the only select after
   // the flops. Either outcome's address and bank enables are formed from flops beside it.
   assign replay_address = {read_set, read_way[1:0]};
-  assign advance_address = ({hit_head[5:0], hit_head[7:6]} & {8{hits_queued}})
-                         | ({fill_set, write_way[1:0]} & {8{!hits_pending}});
+  assign previous_address = {previous_set, previous_way[1:0]};
+  assign back_address = {back_set, back_way[1:0]};
+  assign queue_address = ({hit_head[5:0], hit_head[7:6]} & {8{hits_queued}})
+                       | ({fill_set, write_way[1:0]} & {8{!hits_pending}});
+  assign advance_address = dropped ? previous_address : (back_valid ? back_address : queue_address);
   assign slot_address = replay ? replay_address : advance_address;
   assign replay_banks = {read_way[2], !read_way[2]};
-  assign advance_banks = {hit_head[8], !hit_head[8]} & {2{hits_queued}};
+  assign advance_banks = dropped ? {previous_way[2], !previous_way[2]}
+                       : (back_valid ? {back_way[2], !back_way[2]} : ({hit_head[8], !hit_head[8]} & {2{hits_queued}}));
   assign read_banks = replay ? replay_banks : advance_banks;
 
   always_comb begin

@@ -1,6 +1,6 @@
 // Line register: holds one cache line or decoded group until the queue and the output stage take its ops.
 module uoc_line_register #(
-  parameter int QUEUE_DEPTH = 12
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -13,7 +13,8 @@ module uoc_line_register #(
   input  logic         read_valid,
   input  logic [511:0] read_ops,
   input  logic [3:0]   read_count,
-  output logic         read_accept,
+  output logic         read_accept,       // from flops, on the assumption that the bundle leaves
+  output logic         read_drop,         // late, the accepted line is not taken at this edge
 
   // GROUP FROM THE BUILD PATH
   input  logic         group_valid,
@@ -43,7 +44,8 @@ module uoc_line_register #(
   output logic [38:1]  pc                 // PC of op 0 when first_break is set
 );
 
-  logic        empties;
+  logic        take_on_hold;
+  logic        take;
   logic [5:0]  held_ops;
   logic        empties_on_load;
   logic        empties_on_hold;
@@ -51,7 +53,6 @@ module uoc_line_register #(
   logic        any_break;
   logic        group_break;
   logic        group_take;
-  logic        taking;
   logic [3:0]  count_on_load;
   logic [3:0]  count_on_hold;
   logic [2:0]  head_on_load;
@@ -77,9 +78,10 @@ module uoc_line_register #(
   // The register empties when what the queue and the register hold, less the bundle taken, fits in the queue.
   // Without a stream break the bundle is min(6, held ops), which makes the test exact. With a break the bundle
   // takes at least one op, and the test is only safe, which costs nothing because breaks come from groups and
-  // never from cache lines. read_accept steers the address pins of the op-slot macros, so it must not wait for
-  // uop_ready. It counts on the bundle only when the output register is empty, and a line that misses the edge is
-  // read again. The sum of held ops has its own register, which keeps the adder out of that path.
+  // never from cache lines. The sum of held ops has its own register, which keeps the adder out of that path.
+  // read_accept steers the address pins of the op-slot macros, so it cannot wait for uop_ready. It assumes that
+  // the bundle leaves. When rename stalls and the line does not fit with the bundle held, the register keeps its
+  // contents, and read_drop makes the cache read the line again.
   always_ff @(posedge clk) begin
     if (reset | redirect) begin
       held_ops <= '0;
@@ -94,16 +96,17 @@ module uoc_line_register #(
   assign empties_on_load = held_ops <= 6'(QUEUE_DEPTH) + (any_break ? 6'd1 : 6'd6);
   assign empties_on_hold = held_ops <= 6'(QUEUE_DEPTH);
   assign blocked = first_break & (head == 3'd0) & (count != 4'd0) & queue_break;
-  assign empties = !blocked & (load_certain ? empties_on_load : empties_on_hold);
-  assign read_accept = read_valid & empties;
+  assign read_accept = read_valid & !blocked & empties_on_load;
+  assign take_on_hold = read_accept & empties_on_hold;
+  assign take = load ? read_accept : take_on_hold;
+  assign read_drop = read_accept & !take;
   assign group_take = group_valid & group_ready;
-  assign taking = read_accept | group_take;
 
   // NEXT STATE FOR BOTH OUTCOMES
   assign count_on_load = read_accept ? read_count : (group_take ? {1'b0, group_count} : count - consume_on_load);
-  assign count_on_hold = read_accept ? read_count : (group_take ? {1'b0, group_count} : count - consume_on_hold);
-  assign head_on_load = taking ? 3'd0 : head + consume_on_load[2:0];
-  assign head_on_hold = taking ? 3'd0 : head + consume_on_hold[2:0];
+  assign count_on_hold = take_on_hold ? read_count : (group_take ? {1'b0, group_count} : count - consume_on_hold);
+  assign head_on_load = (read_accept | group_take) ? 3'd0 : head + consume_on_load[2:0];
+  assign head_on_hold = (take_on_hold | group_take) ? 3'd0 : head + consume_on_hold[2:0];
 
   always_ff @(posedge clk) begin
     if (reset | redirect) begin
@@ -121,7 +124,7 @@ module uoc_line_register #(
   always_ff @(posedge clk) begin
     if (reset) begin
       ops <= '0;
-    end else if (read_accept) begin
+    end else if (take) begin
       ops <= read_ops;
     end else if (group_take) begin
       ops <= {128'd0, group_ops};
@@ -135,7 +138,7 @@ module uoc_line_register #(
   assign break_on_load = group_take ? group_break
                        : (!read_accept & first_break & (head == 3'd0) & (consume_on_load == 4'd0));
   assign break_on_hold = group_take ? group_break
-                       : (!read_accept & first_break & (head == 3'd0) & (consume_on_hold == 4'd0));
+                       : (!take_on_hold & first_break & (head == 3'd0) & (consume_on_hold == 4'd0));
   assign ready_on_load = hit_path_idle
                        & (({1'b0, count_on_load} + queue_count_on_load) <= 5'(QUEUE_DEPTH))
                        & !(break_on_load & queue_break_on_load);
@@ -184,7 +187,7 @@ module uoc_line_register #(
     if (reset | redirect) begin
       first_break <= 1'b0;
       pc <= '0;
-    end else if (read_accept) begin
+    end else if (take) begin
       first_break <= 1'b0;
     end else if (group_take) begin
       first_break <= group_break;
@@ -197,9 +200,10 @@ module uoc_line_register #(
     if (!reset) begin
       assert (held_ops == {2'b00, count} + {1'b0, queue_count});
       assert (!(read_accept & group_take));
-      assert (!empties | (count == consume_on_load));
-      assert (!empties | load_certain | (count == consume_on_hold));
-      assert (any_break | !load_certain | (empties == (count == consume_on_load)));
+      assert (!read_accept | (count == consume_on_load));
+      assert (!take_on_hold | (count == consume_on_hold));
+      assert (!read_accept | load | !load_certain);
+      assert (any_break | !read_valid | blocked | (read_accept == (count == consume_on_load)));
     end
   end
 

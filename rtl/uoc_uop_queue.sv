@@ -1,6 +1,6 @@
 // Micro-op queue: a circular buffer that takes the ops of the line register the output stage leaves behind.
 module uoc_uop_queue #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         reset,
