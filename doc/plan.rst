@@ -300,10 +300,39 @@ Lookup
 - A lookup reads the set from both tag macros and compares all eight ways, under their valid bits, with the lookup's PC[38:11],
   start parcel, ASID and privilege. A line is found only by its exact start PC in the same address space and privilege.
 - A hit on way w reads the eight op-slot macros of bank w[2] at address {set, w[1:0]}. The other bank is idle.
-- The macros do not hold their read data, so a lookup that stalls because the line register is full reads again when it goes
-  on.
+- The macros do not hold their read data, so a line that the line register does not take is read again (see Hit read and
+  accept below).
 - The hit vector is one-hot or zero. ``uoc_tag_lookup`` asserts this on every lookup (design review DR-3).
 - A hit touches its way in the set's pseudo-LRU bits.
+
+Hit read and accept
+~~~~~~~~~~~~~~~~~~~
+
+A hit enters a queue of three entries (set, way, op count). The read stage pops one entry, reads the eight op-slot macros of
+its bank, and shows the line to the line register in the next cycle. The line register's accept chooses the macro address for
+the next read, so it must come from flops. It cannot see ``uop_ready``, which arrives 480 ps into the cycle.
+
+- The line register accepts a line when what it and the queue hold, less the bundle that leaves at the edge, fits in the
+  queue, and no stream break holds its ops back. The accept assumes that the output register loads at the edge.
+- At the edge the line register takes the line if the output register loads, or if the line fits even with the bundle held.
+  Otherwise rename has stalled and the line does not fit. The line register then keeps its contents as if no line had been
+  offered, and drops the line. ``read_drop`` tells the cache, late in the cycle, and the cache registers it.
+- In the cycle after a drop the macros show the line read next, which the cache hides from the line register and keeps in a
+  back register of one entry. It reads the dropped line again from a previous register, which holds the set, way and op count
+  of the last accepted line. The next read after that comes from the back register before the hit queue. Lines therefore
+  leave in lookup order, and each drop costs one empty cycle.
+- A line that the line register does not accept at all is read again at once from the read stage's own set and way, as
+  before. That select is the last one ahead of the macro address, and the choices of previous, back or queue entry come from
+  flops before it.
+- A dropped or backed-up line counts as an accepted hit. The fill waits for it (DR-13), BIST waits for it before the collars
+  switch (DR-14), and a redirect or flush clears it with the read stage and the hit queue.
+- Reads have no side effect. The pseudo-LRU bits are touched once, at the lookup, whatever happens to the read afterwards.
+
+With ``uop_ready`` high the output register loads at every edge and no line is dropped. Each line then needs only that the
+queue, less six ops, takes what the line register holds. At a depth of 8, with eight ops in the line register, the next line
+is accepted while the queue holds at most 8 + 6 - 8 = 6 ops. Eight ops arrive with each line and six leave each cycle, so the
+queue stays near that bound, the line register skips one cycle in four, and the bundle is full at every edge. The old accept
+assumed a held bundle and needed a queue of at most 8 - 8 = 0 ops, which gave 5.34 ops a cycle at depth 8 (record D1).
 
 Fill
 ~~~~
@@ -409,8 +438,8 @@ belongs to the old stream and counts as delivered, and rename, which sees the sa
 Queue
 ~~~~~
 
-The queue holds ``QUEUE_DEPTH`` ops, a parameter of ``uoc`` with a default of 12 and an accepted range of 8 to 16. The first
-synthesis sets the final depth from the flop count.
+The queue holds ``QUEUE_DEPTH`` ops, a parameter of ``uoc`` with a default of 8 and an accepted range of 8 to 16. The depth
+is the value in range nearest the planned cell count (record D1 in the Runs note).
 
 - Rename takes every valid op of a bundle at an edge where ``uop_ready`` is high.
 - The output stage fills its six slots from the queue head and then from the line register. A bundle holds consecutive ops
@@ -418,8 +447,8 @@ synthesis sets the final depth from the flop count.
 - When the queue is nearly full it takes part of a line, and the line register keeps the rest until the output stage or the
   queue has taken it. The next line waits in the hit path until the line register is free, and the lookups behind it read
   again.
-- ``uop_ready`` arrives with 554.67 ps left in the cycle. It only chooses between holding the bundle and loading the next one,
-  and advances the queue's read pointer.
+- ``uop_ready`` arrives with 554.67 ps left in the cycle. It chooses between holding the bundle and loading the next one,
+  advances the queue's read pointer, and decides whether the line register takes or drops an accepted line.
 
 The bypass from the line register is what holds the rate. Without it a line enters the queue only whole. At a depth of 8 an
 eight-op line then needs an empty queue, so after six ops leave, the two that remain block the next line for a cycle. Lines go
