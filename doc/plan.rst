@@ -103,7 +103,8 @@ Hit path
        hit way
    * - cycle 2
      - ``uoc_line_cache``
-     - registered set and way drive the eight op-slot macros of the hit way's bank
+     - the hit enters the hit queue and, with the queue empty, its set and way pass straight to the eight op-slot macros of
+       the hit way's bank
    * - cycle 3
      - ``uoc_slot_ram``, ``uoc_bank_mux``
      - data read, bank mux in each pair's channel, 512 bits into ``uoc_line_register``
@@ -197,9 +198,12 @@ Every path to or from a macro pin carries the same 30 ps target. The figures are
    * - path
      - room before derate
      - load
-   * - set and way register to the op-slot macro addresses (cycle 2)
+   * - hit queue, read and previous registers to the op-slot macro addresses (cycle 2)
      - 949.67 ps less the flop
-     - wire across both macro rows to 16 collars
+     - the accept (a 5-bit compare from flops), the last select, and the wire across both macro rows to 16 collars
+   * - ``uop_ready`` to the line register's load enable
+     - 554.67 ps less the pin's wire and the setup
+     - about 560 enables in the middle band, and ``read_drop`` to one flop in the cache
    * - op-slot read to the line register (cycle 3)
      - 752.67 ps less the flop setup
      - bank mux, 512 bits from the channels into the middle band
@@ -310,29 +314,91 @@ Hit read and accept
 
 A hit enters a queue of three entries (set, way, op count). The read stage pops one entry, reads the eight op-slot macros of
 its bank, and shows the line to the line register in the next cycle. The line register's accept chooses the macro address for
-the next read, so it must come from flops. It cannot see ``uop_ready``, which arrives 480 ps into the cycle.
+the next read, so it must come from flops. It cannot see ``uop_ready``, which arrives 480 ps into the cycle. We use three
+terms apart.
 
-- The line register accepts a line when what it and the queue hold, less the bundle that leaves at the edge, fits in the
-  queue, and no stream break holds its ops back. The accept assumes that the output register loads at the edge.
-- At the edge the line register takes the line if the output register loads, or if the line fits even with the bundle held.
-  Otherwise rename has stalled and the line does not fit. The line register then keeps its contents as if no line had been
-  offered, and drops the line. ``read_drop`` tells the cache, late in the cycle, and the cache registers it.
-- In the cycle after a drop the macros show the line read next, which the cache hides from the line register and keeps in a
-  back register of one entry. It reads the dropped line again from a previous register, which holds the set, way and op count
-  of the last accepted line. The next read after that comes from the back register before the hit queue. Lines therefore
-  leave in lookup order, and each drop costs one empty cycle.
-- A line that the line register does not accept at all is read again at once from the read stage's own set and way, as
-  before. That select is the last one ahead of the macro address, and the choices of previous, back or queue entry come from
-  flops before it.
-- A dropped or backed-up line counts as an accepted hit. The fill waits for it (DR-13), BIST waits for it before the collars
-  switch (DR-14), and a redirect or flush clears it with the read stage and the hit queue.
-- Reads have no side effect. The pseudo-LRU bits are touched once, at the lookup, whatever happens to the read afterwards.
+- The line register *accepts* a line, from flops, when what it and the queue hold, less the bundle that leaves at the edge,
+  fits in the queue, and no stream break in the line register and the queue holds its ops back. A stream break marks a build
+  group whose PC does not follow the op before it. The output stage never bundles ops across it, so the bundle may then take
+  fewer than six ops, and the accept counts only one. Cache lines never carry a break.
+- At the edge the line register *takes* an accepted line if the output register loads, or if the line fits even with the
+  bundle held. The output register loads when it holds no valid op or when ``uop_ready`` is high. Otherwise rename has stalled
+  and the line does not fit. The line register then keeps its contents as if no line had been offered, and *drops* the line.
+  ``read_drop`` tells the cache, late in the cycle, and the cache registers it.
+- A *pending hit* is a hit from the cycle its lookup compares until the line register takes its line. The lookup in its
+  compare cycle, the hit queue, the line on offer, a dropped line and the back register all count, and each is a flop. The
+  fill writes only when no hit is pending (DR-13), ``cache_idle`` waits for the same (DR-14), and the build path offers a
+  group only when no hit is pending and the lookup holds none.
+
+The read stage has four registers of set, way and op count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - register
+     - contents
+   * - read
+     - the line whose data the macros show in this cycle, loaded at every read with the address it used
+   * - previous
+     - loaded from the read register when the line register accepts, so it holds the last accepted line
+   * - back
+     - one entry, loaded from the read register in the cycle after a drop. It holds the address of the line read after the
+       dropped one, never its data.
+   * - hit queue
+     - three entries from the lookups. A lookup issues only while the queue and the lookup in flight hold at most two, so no
+       pop is counted on. The back register lies outside the three.
+
+The address of the next read is chosen in this order. In the cycle after a drop it is the previous register, and the line on
+the macros is hidden from the line register. A line on offer that is not accepted is read again from the read register.
+Otherwise the back register goes first and then the hit queue. The last select (read register or the rest) is the only one
+after the accept, and the others come from flops ahead of it. No line is offered in the cycle after a drop, so drops never
+come at two edges in a row and the back register is never loaded while it is full. The RTL asserts both.
+
+A drop at edge d then runs as below, at a depth of 8 with eight-op lines (L7 dropped, L8 read next).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - cycle
+     - offered
+     - read stage
+   * - d - 1
+     - L7, accepted
+     - reads L8 from the hit queue. Rename stalls, L7 does not fit and is dropped at edge d.
+   * - d
+     - none (L8 hidden)
+     - reads L7 from the previous register, puts L8 into the back register
+   * - d + 1
+     - L7
+     - reads L8 from the back register when L7 is accepted
+   * - d + 2
+     - L8
+     - reads the next line from the hit queue
+
+Lines therefore leave in lookup order. A redirect or flush registered at edge r clears the hit queue, the read stage, the
+dropped flag, the back register, the line register and the queue at edge r + 1, and each clear overrides a load at that
+edge. A drop at edge r or r + 1 is therefore cleared with the rest. A take at edge r + 1 loads only the line register's data,
+whose count the redirect clears. No line needs a PC of its own. Cache lines continue the stream, and the output stage counts
+the PC on by the length of each op that leaves, which a drop does not change.
+
+Reads have no side effect. The pseudo-LRU bits are touched once, at the lookup, whatever happens to the read afterwards.
 
 With ``uop_ready`` high the output register loads at every edge and no line is dropped. Each line then needs only that the
 queue, less six ops, takes what the line register holds. At a depth of 8, with eight ops in the line register, the next line
 is accepted while the queue holds at most 8 + 6 - 8 = 6 ops. Eight ops arrive with each line and six leave each cycle, so the
 queue stays near that bound, the line register skips one cycle in four, and the bundle is full at every edge. The old accept
-assumed a held bundle and needed a queue of at most 8 - 8 = 0 ops, which gave 5.34 ops a cycle at depth 8 (record D1).
+assumed a held bundle and needed a queue of at most 8 - 8 = 0 ops, which gave 5.34 ops a cycle at depth 8 (record D1). The
+same holds for any mix of line lengths whose mean is six or more.
+
+A drop costs the line register one cycle. At rename the cost can be a short bundle. After a one-cycle stall at depth 8 the
+bundle two edges later may hold four ops, so with ``uop_ready`` drawn at random the ops a ready cycle fall a little below six
+at depth 8. We have not measured by how much. The rate target is set with rename ready, so this costs no target.
+
+Build groups cannot be read again, so ``group_ready`` keeps the held-bundle rule. A group is offered only when everything in
+the line register fits in the queue with the bundle held, and it waits for the hit path to empty. The build path is slower at
+depth 8 for that reason. The bench's decode-heavy run shows it in ``fill_drop_pct``, 29.76% at depth 8 against 31.25% at 12.
 
 Fill
 ~~~~
@@ -445,8 +511,8 @@ is the value in range nearest the planned cell count (record D1 in the Runs note
 - The output stage fills its six slots from the queue head and then from the line register. A bundle holds consecutive ops
   only.
 - When the queue is nearly full it takes part of a line, and the line register keeps the rest until the output stage or the
-  queue has taken it. The next line waits in the hit path until the line register is free, and the lookups behind it read
-  again.
+  queue has taken it. The next line waits in the read stage until the line register accepts it, and the
+  hits behind it wait in the hit queue.
 - ``uop_ready`` arrives with 554.67 ps left in the cycle. It chooses between holding the bundle and loading the next one,
   advances the queue's read pointer, and decides whether the line register takes or drops an accepted line.
 
@@ -908,12 +974,14 @@ Flops
      - 800
    * - redirect and lookup state
      - 120
+   * - hit queue, read, previous and back registers
+     - 80
    * - ring node, BIST controller, collars and synchronizers
      - 300
    * - total
-     - about 6,880
+     - about 6,960
 
-This is 720 below the budget of 7,600. At the default depth of 12 the queue holds about 975 flops and the total about 6,550.
+This is 640 below the budget of 7,600. At the default depth of 8 the queue holds about 650 flops and the total about 6,310.
 A second buffered line would add 579 and was left out (DR-9). The first synthesis replaces this table with a count, and the
 queue depth is then set. Spread over eight chains, 6,880 flops make 860 a chain.
 

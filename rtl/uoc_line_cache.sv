@@ -393,6 +393,7 @@ module uoc_line_cache (
     if (!reset) begin
       assert (!read_drop | read_accept);
       assert (!dropped | !back_valid);
+      assert (!dropped | !read_drop);
     end
   end
 
