@@ -20,7 +20,7 @@ module uoc_fill_engine (
 
   // PORT ARBITRATION
   input  logic         port_busy,         // a lookup reads the tag macros at the next edge
-  input  logic         hits_pending,      // a hit has not read its line yet
+  input  logic         hits_pending,      // a hit waits in the lookup, the read stage or the line register's accept
   output logic         fill_read,
   output logic         fill_write,        // tag write
   output logic         data_write,        // op-slot write, decided from flops

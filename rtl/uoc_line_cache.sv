@@ -394,6 +394,8 @@ module uoc_line_cache (
       assert (!read_drop | read_accept);
       assert (!dropped | !back_valid);
       assert (!dropped | !read_drop);
+      assert (!data_write | !hits_pending);
+      assert (!hit_push | hit_pop | (hit_queue_count != 2'd3));
     end
   end
 
