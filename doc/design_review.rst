@@ -2,7 +2,8 @@ Design review of libreville-uoc
 ===============================
 
 We worked concrete cases through the plan against its requirements and recomputed its budgets, and each fault below was shown
-on a case, with its fix now in the plan. DR-12 to DR-14 were found later by reading the plan and went through the same steps.
+on a case, with its fix now in the plan. DR-12 to DR-14 were found later by reading the plan and went through the same steps. DR-15 to DR-30 come from
+working cases through the new hit read and accept of the plan alone, without the RTL, at depths 8 and 16.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,117 @@ on a case, with its fix now in the plan. DR-12 to DR-14 were found later by read
      - On a BIST request lookups miss first, accepted hits drain, and only then do the collars switch. The build path
        delivers throughout.
      - ``test=bist_traffic``, ``murphi/messages.m`` ownership check, ``murphi/pipeline.m``
+
+   * - DR-15
+     - A fill waits for a victim way that holds the last line of a stream. That line is offered, accepted and dropped at
+       the edge where the fill, seeing no hit in the hit queue, writes. The re-read then returns the fill's ops under the
+       old line's count and PC.
+     - serious
+     - A pending hit lasts from its lookup's compare until the line register takes its line, and the line on offer, the
+       dropped flag and the back register all count. The fill writes only when none is pending, decided from flops (plan,
+       Hit read and accept).
+     - STALL, fill passes; RTL assertion that no op-slot write goes while a hit is pending; ``murphi/pipeline.m``
+   * - DR-16
+     - A redirect reaches a line that ends in a JUMP and is the victim of a waiting fill. The fill sees no hit queued in
+       the compare cycle and writes at the next edge, while the hit enters the hit queue, so the line's ops are the fill's.
+     - serious
+     - The lookup in its compare cycle counts as a pending hit, so the fill never writes at the edge after a lookup.
+     - ``test=fill_order``, ``murphi/pipeline.m``
+   * - DR-17
+     - ``cache_idle`` reads true while the last accepted line waits to be taken. The line is dropped at the edge where the
+       collars switch, and its re-read meets March data.
+     - serious
+     - ``cache_idle`` waits until no hit is pending, the dropped line and the back register included, so a BIST start waits
+       for rename as well.
+     - STALL, BIST pass; ``test=bist_traffic``; ``murphi/pipeline.m``
+   * - DR-18
+     - A redirect or flush registered at the edge of a drop, or one edge before or after it, leaves the re-read or the back
+       register to send an old-stream line after the redirect.
+     - serious
+     - The registered redirect clears the hit queue, read stage, dropped flag, back register, line register and queue at
+       the next edge, over any load at that edge.
+     - STALL, redirect and flush passes; ``test=redirects`` seeds 1 to 30 at depths 8 and 16 (``make check-depths-seeds``)
+   * - DR-19
+     - The previous register loads from the last entry popped from the hit queue or the back register. In a stall of three
+       cycles it then holds the line read after the dropped one, so one line is lost and the next is sent twice.
+     - serious
+     - The read register holds the address of every read. The previous register loads from it at each accept, and a line
+       that is not accepted is read again from it. The select order is previous, read, back, hit queue.
+     - STALL, long stall pass; RTL assertions that drops never come at two edges in a row and that the back register is
+       never loaded while full; ``murphi/pipeline.m``
+   * - DR-20
+     - A stream misses while a dropped line or the back register still waits, and a build group enters the queue ahead of
+       those ops.
+     - serious
+     - The build path offers a group only when no hit is pending and no lookup is held.
+     - STALL, miss after a stall; ``murphi/pipeline.m`` order check
+   * - DR-21
+     - A room rule for lookups that counts on a pop every cycle overflows the three-entry hit queue once a drop stops the
+       pops for two cycles.
+     - minor
+     - A lookup issues only while the hit queue and the lookup in flight hold at most two, with no pop counted. The back
+       register lies outside the three.
+     - RTL assertion that the hit queue never overflows, in every bench run with ``uop_ready`` drawn at random
+   * - DR-22
+     - The plan does not say whether an empty output register loads. If it loads only with ``uop_ready`` high, a rename
+       that raises ready after valid never gets a bundle.
+     - minor
+     - The output register loads when it holds no valid op or when ``uop_ready`` is high, and the accept, the take and the
+       queue's read pointer use that one signal.
+     - ``hit_latency_cycles`` of 5 in ``test=workload``; RTL assertion that an accept with an empty output register is
+       always a take
+   * - DR-23
+     - The accept uses a stream break without a definition, and the take is safe only if the accept's count of leaving ops
+       is exact.
+     - minor
+     - A stream break marks a build group whose PC does not follow the op before it. The accept then counts one leaving op,
+       which is safe. Without a break the count is exact.
+     - RTL assertions that an accepted line is fully consumed by a loading bundle, and that the accept is exact without a
+       break; ``test=mixed_code``
+   * - DR-24
+     - A re-read line has no start PC of its own, so a PC counted per line would fall out of step at a drop.
+     - minor
+     - None needed. Cache lines continue the stream, and the output stage counts the PC on by each op that leaves, which a
+       drop does not change.
+     - STALL and ``test=redirects``, which compare each op's PC
+   * - DR-25
+     - The plan does not give the rule for ``group_ready``. The on-load rule would overflow the queue on a stall, since a
+       group cannot be read again.
+     - minor
+     - Groups keep the held-bundle rule and wait for the hit path to empty. The build path is slower at depth 8, and
+       ``fill_drop_pct`` is 29.76% against 31.25% at 12.
+     - queue overflow assertion in ``test=mixed_code`` and ``test=backpressure``
+   * - DR-26
+     - The plan does not say how a fill and a lookup touch the pseudo-LRU bits of one set at one edge, or whether the fill
+       touches its victim.
+     - minor
+     - The fill touches its victim when it reads the set. At the same edge in the same set the fill's touch wins and the
+       lookup's is lost, which changes only the next victim and never an op.
+     - none, since the choice of victim affects only the hit rate
+   * - DR-27
+     - The plan gives no budget for ``uop_ready`` into the line register's load enable, or for the accept and the new
+       selects ahead of the op-slot address.
+     - minor
+     - Two rows in Other paths at the macro pins.
+     - placed and routed timing of the flow, and the SRAM pin check
+   * - DR-28
+     - The flop table leaves out the hit queue and the read stage registers.
+     - minor
+     - About 80 flops added to the table, 6,960 in all.
+     - the flop count at placement, 7,138 at depth 8 (run R6)
+   * - DR-29
+     - The Queue section says the lookups behind a waiting line read again, and gives 12 as the default depth in one place
+       and 8 in another. The back register reads as if it kept data.
+     - minor
+     - The text now says that hits wait in the hit queue, that the default depth is 8, and that the back register holds an
+       address.
+     - none
+   * - DR-30
+     - A drop costs rename a short bundle, not only one cycle of the line register, so with ``uop_ready`` drawn at random
+       the rate falls below six a ready cycle at depth 8.
+     - minor
+     - None. The target is set with rename ready. The plan now says so.
+     - not measured
 
 The bench runs are named by their plusarg, and ``make model`` runs the two Murphi models outside CI. ``test=mixed_code``,
 ``test=bist`` and ``test=flush`` cover rules of the plan that no finding changed.

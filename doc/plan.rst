@@ -307,7 +307,8 @@ Lookup
 - The macros do not hold their read data, so a line that the line register does not take is read again (see Hit read and
   accept below).
 - The hit vector is one-hot or zero. ``uoc_tag_lookup`` asserts this on every lookup (design review DR-3).
-- A hit touches its way in the set's pseudo-LRU bits.
+- A hit touches its way in the set's pseudo-LRU bits. A fill touches its victim when it reads the set. Where both touch one
+  set at one edge, the fill's touch wins and the hit's is lost, which changes only a later victim.
 
 Hit read and accept
 ~~~~~~~~~~~~~~~~~~~
