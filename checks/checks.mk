@@ -23,7 +23,7 @@ CHECKS_MACRO_MODELS := tb/uoc_fault_pkg.sv model/macros/fakeram_256x64.sv model/
 CHECKS_CELLS := $(foreach flavour,L R SL,$(CHECKS_BUILD)/cells/asap7_$(flavour).v)
 
 .PHONY: check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
-	checks check-cases-checks
+	check-depths check-depths-seeds checks check-cases-checks
 
 # A check passes only when its tool exited 0 and the last verdict line in its log says PASS.
 # $(1) check, $(2) log.
@@ -160,9 +160,188 @@ check-march: $(CHECKS_CELLS)
 	status=0
 	$(call checks_verdict,check-march,$$log)
 
+# QUEUE DEPTHS
+# The plan asks for six ops a cycle at every QUEUE_DEPTH from 8 to 16, and the sign-off bench runs the
+# default alone, since it never overrides parameters. Each depth gets a copy of the RTL with the default
+# of uoc changed, and the bench is built around the copy with the sign-off command's Verilator options.
+# The bench's main process is one function of about 35 MB of C++, which takes six minutes at -O1, so
+# everything is compiled at -O0. A run then takes under a second.
+CHECKS_DEPTHS_BUILD ?= $(CHECKS_BUILD)/depths
+CHECKS_DEPTHS := 8 9 12 16
+CHECKS_DEPTHS_SEEDED := 8 16
+CHECKS_DEPTHS_SEEDS := $(shell seq 1 30)
+CHECKS_DEPTHS_RATE := 6.00
+CHECKS_DEPTHS_TOP := rtl/uoc.sv
+CHECKS_DEPTHS_JOBS := 6
+CHECKS_DEPTHS_THREADS := 1
+CHECKS_DEPTHS_SECONDS := 60
+CHECKS_DEPTHS_PARAMETER := ^\(\s*parameter\b[^=]*\bQUEUE_DEPTH\s*=\s*\)[0-9]\+
+
+$(CHECKS_DEPTHS_BUILD)/depth_%/obj/bench: design.json $(CHECKS_MACRO_MODELS) \
+		$(wildcard rtl/*.sv tb/*.sv model/*.sv)
+	@folder=$(CHECKS_DEPTHS_BUILD)/depth_$*
+	rm -rf $$folder/rtl $@
+	mkdir -p $$folder/rtl
+	touch $$folder/copied
+	files=$$($(CHECKS_DESIGN) '" ".join(design["files"])')
+	bench=$$($(CHECKS_DESIGN) '" ".join(design["bench"]["files"])')
+	top=$$($(CHECKS_DESIGN) 'design["bench"]["top"]')
+	timescale=$$($(CHECKS_DESIGN) 'design["bench"]["timescale"]')
+	options=$$($(CHECKS_DESIGN) '" ".join(["-I" + path for path in design["inc"] + design["bench"]["inc"]] \
+		+ ["-D" + name for name in design.get("defines", []) + design["bench"].get("defines", [])])')
+	cp --parents $$files $$folder/ || exit 1
+	sed -i 's/$(CHECKS_DEPTHS_PARAMETER)/\1$*/' $$folder/$(CHECKS_DEPTHS_TOP)
+	if [ "$$(grep -c -E '^\s*parameter\b[^=]*\bQUEUE_DEPTH\s*=\s*$*\b' $$folder/$(CHECKS_DEPTHS_TOP))" != 1 ]; then
+		echo "depth $*: no default of QUEUE_DEPTH set in $$folder/$(CHECKS_DEPTHS_TOP)"
+		exit 1
+	fi
+	MAKEFLAGS= verilator --binary --timing --timescale $$timescale -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $$options \
+		--x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
+		-j $(CHECKS_DEPTHS_THREADS) --top-module $$top --Mdir $$folder/obj -o bench \
+		$$bench $(filter-out tb/uoc_fault_pkg.sv,$(CHECKS_MACRO_MODELS)) \
+		$$(for file in $$files; do echo $$folder/$$file; done) \
+		> $$folder/build.log 2>&1 || { tail -n 20 $$folder/build.log; echo "depth $*: the build failed"; exit 1; }
+	# The bench takes the time of the copy, so that an RTL file changed during the build makes it out of date.
+	touch -r $$folder/copied $@
+	echo "depth $*: built in $$folder"
+
+# Every bench needed is built first, in parallel. A depth whose bench did not build fails as not run.
+# $(1) depths.
+define checks_depths_build
+	$(MAKE) --no-print-directory -k -f $(CHECKS_MAKEFILE) -j $(CHECKS_DEPTHS_JOBS) \
+		$(foreach depth,$(1),$(CHECKS_DEPTHS_BUILD)/depth_$(depth)/obj/bench) > $(CHECKS_DEPTHS_BUILD)/build.log 2>&1
+	grep -E "^depth [0-9]+: " $(CHECKS_DEPTHS_BUILD)/build.log
+	echo "built in $$(( $$(date +%s) - start )) s"
+endef
+
+# One run of the bench of a depth, from the project's root as the sign-off command runs it, with its exit
+# status beside its log. A run passes only when the bench exited 0 and its last line is BENCH PASS with no
+# BENCH FAIL or error before it. A time-out, a crash or a missing log fails.
+define checks_depths_runs
+	period=$$($(CHECKS_DESIGN) 'design["clocks"][0]["period_ns"]')
+	bench_run() {
+		local folder=$(CHECKS_DEPTHS_BUILD)/depth_$$1
+		local log=$(CHECKS_DEPTHS_BUILD)/depth_$$1/$$2.log
+		shift 2
+		rm -f $$log $$log.status
+		timeout $(CHECKS_DEPTHS_SECONDS) prlimit --stack=1000000000 $$folder/obj/bench +verilator+seed+1 "$$@" \
+			+period_ns=$$period > $$log 2>&1
+		echo $$? > $$log.status
+	}
+	bench_verdict() {
+		local log=$(CHECKS_DEPTHS_BUILD)/depth_$$1/$$2.log
+		local status failure last
+		status=$$(cat $$log.status 2>/dev/null)
+		failure=$$(grep -m 1 -E "BENCH FAIL|%Error|Assertion failed" $$log 2>/dev/null)
+		last=$$(grep -v -E "^- |^\s*$$" $$log 2>/dev/null | tail -n 1)
+		if [ ! -x $(CHECKS_DEPTHS_BUILD)/depth_$$1/obj/bench ]; then
+			echo "FAIL cannot run, no bench built, see $(CHECKS_DEPTHS_BUILD)/build.log"
+		elif [ ! -s $$log ]; then
+			echo "FAIL no log"
+		elif [ -n "$$failure" ]; then
+			echo "FAIL $$failure"
+		elif [ "$$status" = 124 ]; then
+			echo "FAIL no verdict after $(CHECKS_DEPTHS_SECONDS) s"
+		elif [ "$$status" != 0 ]; then
+			echo "FAIL exit status $${status:-unknown}"
+		elif [ "$$last" != "BENCH PASS" ]; then
+			echo "FAIL the run did not end on BENCH PASS"
+		else
+			echo "PASS"
+		fi
+	}
+	export period
+	export -f bench_run
+endef
+
+# A figure is the last FIGURE line of its name in the log, and a missing one fails the depth.
+# $(1) depth, $(2) figure.
+checks_depths_figure = grep -E "^FIGURE $(2) [0-9]+(\.[0-9]+)?$$" \
+	$(CHECKS_DEPTHS_BUILD)/depth_$(1)/workload.log 2>/dev/null | tail -n 1 | cut -d' ' -f3
+
+check-depths:
+	@mkdir -p $(CHECKS_DEPTHS_BUILD)
+	log=$(CHECKS_DEPTHS_BUILD)/depths.log
+	start=$$(date +%s)
+	$(checks_depths_runs)
+	(
+		$(call checks_depths_build,$(CHECKS_DEPTHS))
+		missed=""
+		for depth in $(CHECKS_DEPTHS); do
+			bench_run $$depth workload +test=workload
+			bench_run $$depth redirects +test=redirects
+			rate=$$($(call checks_depths_figure,$$depth,hit_ops_per_cycle))
+			latency=$$($(call checks_depths_figure,$$depth,hit_latency_cycles))
+			workload=$$(bench_verdict $$depth workload)
+			redirects=$$(bench_verdict $$depth redirects)
+			miss=""
+			if [ -z "$$rate" ] || [ -z "$$latency" ]; then
+				miss="figure not printed"
+			elif awk -v rate=$$rate 'BEGIN { exit !(rate < $(CHECKS_DEPTHS_RATE)) }'; then
+				miss="under $(CHECKS_DEPTHS_RATE)"
+			fi
+			[[ "$$workload" == PASS && "$$redirects" == PASS ]] || miss="$${miss:+$$miss, }run failed"
+			echo "depth $$depth: hit_ops_per_cycle $${rate:-none}, hit_latency_cycles $${latency:-none}," \
+				"workload $${workload%% *}, redirects $${redirects%% *}$${miss:+, MISS $$miss}"
+			[[ "$$workload" == PASS ]] || echo "  workload: $${workload#FAIL }"
+			[[ "$$redirects" == PASS ]] || echo "  redirects: $${redirects#FAIL }"
+			[ -z "$$miss" ] || missed="$$missed $$depth"
+		done
+		where="$(CHECKS_DEPTHS_BUILD), $$(( $$(date +%s) - start )) s"
+		if [ -n "$$missed" ]; then
+			echo "check-depths: FAIL $$(wc -w <<< "$$missed") of $(words $(CHECKS_DEPTHS)) depths missed:$$missed ($$where)"
+		else
+			echo "check-depths: PASS $(words $(CHECKS_DEPTHS)) of $(words $(CHECKS_DEPTHS)) depths at" \
+				"$(CHECKS_DEPTHS_RATE) ops a cycle or more, every run BENCH PASS ($$where)"
+		fi
+	) > $$log 2>&1
+	status=0
+	grep -E "^(depth|  |built in)" $$log
+	$(call checks_verdict,check-depths,$$log)
+
+check-depths-seeds:
+	@mkdir -p $(CHECKS_DEPTHS_BUILD)
+	log=$(CHECKS_DEPTHS_BUILD)/depths_seeds.log
+	start=$$(date +%s)
+	$(checks_depths_runs)
+	(
+		$(call checks_depths_build,$(CHECKS_DEPTHS_SEEDED))
+		for depth in $(CHECKS_DEPTHS_SEEDED); do
+			for seed in $(CHECKS_DEPTHS_SEEDS); do
+				echo "$$depth redirects.seed$$seed +test=redirects +seed=$$seed"
+			done
+		done | xargs -P $(CHECKS_DEPTHS_JOBS) -L 1 bash -c 'bench_run "$$@"' bench_run
+		missed=0
+		for depth in $(CHECKS_DEPTHS_SEEDED); do
+			failed=""
+			for seed in $(CHECKS_DEPTHS_SEEDS); do
+				verdict=$$(bench_verdict $$depth redirects.seed$$seed)
+				if [[ "$$verdict" != PASS ]]; then
+					failed="$$failed $$seed"
+					echo "  depth $$depth seed $$seed: $${verdict#FAIL }"
+				fi
+			done
+			count=$$(wc -w <<< "$$failed")
+			echo "depth $$depth: $$count of $(words $(CHECKS_DEPTHS_SEEDS)) seeds of redirects failed$${failed:+:$$failed}"
+			missed=$$((missed + count))
+		done
+		where="$(CHECKS_DEPTHS_BUILD), $$(( $$(date +%s) - start )) s"
+		runs=$$(( $(words $(CHECKS_DEPTHS_SEEDED)) * $(words $(CHECKS_DEPTHS_SEEDS)) ))
+		if [ $$missed -gt 0 ]; then
+			echo "check-depths-seeds: FAIL $$missed of $$runs runs failed ($$where)"
+		else
+			echo "check-depths-seeds: PASS $$runs of $$runs runs BENCH PASS ($$where)"
+		fi
+	) > $$log 2>&1
+	status=0
+	grep -E "^(depth|  |built in)" $$log
+	$(call checks_verdict,check-depths-seeds,$$log)
+
 # ALL CHECKS
 # Every check runs, and the target fails if any of them did.
-CHECKS_ALL := check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march
+CHECKS_ALL := check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
+	check-depths
 
 checks:
 	@failed=0

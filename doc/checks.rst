@@ -1,12 +1,13 @@
 Sign-off checks of libreville-uoc
 =================================
 
-The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Six targets of the plan
-are outside it: the setup margin at the SRAM pins, the SLVT share, the shape of the scan chains, a scan shift, the
-four-state reset state and the March C- cycle count on a netlist. We check these with our own scripts in ``checks/``,
-each a make target that prints one verdict line, ``check-NAME: PASS ...`` or ``check-NAME: FAIL ...``, and exits
-non-zero on a miss. A check that cannot run fails with ``FAIL cannot run``: a missing database or netlist, a tool that
-stops, a log without its verdict line or a line the netlist reader does not know is never a pass.
+The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Seven targets of the
+plan are outside it: the setup margin at the SRAM pins, the SLVT share, the shape of the scan chains, a scan shift, the
+four-state reset state, the March C- cycle count on a netlist and six ops a cycle at every queue depth. We check these
+with our own scripts in ``checks/``, each a make target that prints one verdict line, ``check-NAME: PASS ...`` or
+``check-NAME: FAIL ...``, and exits non-zero on a miss. A check that cannot run fails with ``FAIL cannot run``: a missing
+database or netlist, a tool that stops, a log without its verdict line or a line the netlist reader does not know is never
+a pass.
 
 Normal operation
 ----------------
@@ -27,10 +28,11 @@ The checks read the files that the flow leaves at its end, and each verdict line
      - ``build/flow/final.v``
      - ``build/flow/scan.v``, the stitched netlist of the scan stage
 
-A missing default file fails the check. A stand-in is used only when named.
+A missing default file fails the check. A stand-in is used only when named. The depth check reads the RTL and the bench
+instead, and builds what it runs under ``build/checks/depths/`` (``CHECKS_DEPTHS_BUILD`` names another folder).
 
-The variables ``CHECKS_DATABASE``, ``CHECKS_SPEF`` and ``CHECKS_NETLIST`` name other files. ``make checks`` runs all six
-and reports how many missed. ``make check-cases-checks`` runs every check on its bad input, as described below.
+The variables ``CHECKS_DATABASE``, ``CHECKS_SPEF`` and ``CHECKS_NETLIST`` name other files. ``make checks`` runs all
+seven and reports how many missed. ``make check-cases-checks`` runs every check on its bad input, as described below.
 
 The simulations use the kit's cell models. The kit models only the RVT cells, so ``checks.mk`` makes a copy for each
 flavour (L, R and SL) under ``build/checks/cells/``, with the cell names changed and a 10 ps clock-to-output delay on
@@ -73,6 +75,10 @@ Checks
      - netlist, bench
      - 8,000 cycles
      - the bench's ``+test=bist`` run in Verilator on the netlist
+   * - ``check-depths``
+     - RTL, bench
+     - 6.00 ops a cycle
+     - the bench's ``workload`` and ``redirects`` runs in Verilator at ``QUEUE_DEPTH`` 8, 9, 12 and 16
 
 SRAM pins
 ~~~~~~~~~
@@ -163,6 +169,40 @@ but judges only BENCH PASS. It keeps each run's log, with the same ``FIGURE bist
 yet, since it needs the final netlist, so these names are those the sign-off command gives its logs and are still to be
 seen.
 
+Queue depths
+~~~~~~~~~~~~
+
+The plan asks for six ops a cycle at every ``QUEUE_DEPTH`` from 8 to 16. The sign-off bench builds ``uoc`` at its default
+depth alone, since a bench there never overrides a parameter. ``check-depths`` copies the RTL files of ``design.json``
+for each depth to ``build/checks/depths/depth_N/`` and changes the default of ``QUEUE_DEPTH`` in the copy of
+``rtl/uoc.sv``. The build of a depth stops when the copy does not hold the new default exactly once.
+
+- The bench of ``design.json`` is built around each copy with the macro models, with the sign-off command's Verilator
+  options: ``--timing``, the bench's timescale, ``--x-initial unique`` and ``--x-assign unique``, and the same warnings
+  waived.
+- Each run starts from the project's root with ``+verilator+seed+1`` and ``+period_ns=1.06667``, as the sign-off runs do.
+- The C++ is compiled at -O0, where the sign-off build uses -O1. The bench's main process becomes one function of about
+  35 MB of C++, which takes six minutes at -O1 and under one at -O0. The runs are the same either way (at depth 12 on
+  commit 816a5da both builds ended ``workload`` at cycle 2,503 and ``redirects`` at cycle 5,929), and take under half a
+  second at -O0.
+- The four builds run side by side, one thread each, with at most six jobs (``CHECKS_DEPTHS_JOBS``).
+
+Each depth runs ``+test=workload`` and ``+test=redirects``. A run passes when the bench exits 0 within 60 s and its last
+line is ``BENCH PASS``, with no ``BENCH FAIL``, ``%Error`` or failed assertion. A depth passes when both runs pass and
+the line ``FIGURE hit_ops_per_cycle`` of ``workload`` gives at least 6.00. The line ``FIGURE hit_latency_cycles`` is
+printed and not judged, but a depth without either figure fails. The target prints one line a depth.
+
+::
+
+   depth 8: hit_ops_per_cycle 6.00, hit_latency_cycles 5, workload PASS, redirects PASS
+
+A missed depth ends its line with ``MISS`` and the reason, and a failed run adds a line with its first ``BENCH FAIL``.
+
+``make check-depths-seeds`` runs seeds 1 to 30 of ``redirects`` (``+seed=N``, which the bench mixes with the test name
+to seed ``$urandom``) at depths 8 and 16, six runs at a time. Seed 1 is the bench's default. It lists each failing
+seed with its ``BENCH FAIL`` line, and fails if any seed failed. It uses the benches that ``check-depths`` built, so
+after that target it takes a few seconds. It is not part of ``make checks``.
+
 Bad inputs
 ----------
 
@@ -216,6 +256,25 @@ check.
 
 The clean small netlist passes both scan checks (``scan_chains_clean`` and ``scan_shift_clean``). The scan chain cases
 take under a second each.
+
+The depth check has no row in the case table, since its bad input is earlier RTL and not a file made here. We ran it on
+the RTL of commit 816a5da, that of record D1, whose line register accepts a line only if it fits with the bundle held.
+It printed these lines (the build folder is left out) in 188 s.
+
+::
+
+   depth 8: hit_ops_per_cycle 5.34, hit_latency_cycles 5, workload PASS, redirects PASS, MISS under 6.00
+   depth 9: hit_ops_per_cycle 5.34, hit_latency_cycles 5, workload PASS, redirects PASS, MISS under 6.00
+   depth 12: hit_ops_per_cycle 6.00, hit_latency_cycles 5, workload PASS, redirects PASS
+   depth 16: hit_ops_per_cycle 6.00, hit_latency_cycles 5, workload PASS, redirects PASS
+   check-depths: FAIL 2 of 4 depths missed: 8 9
+
+The seed sweep on the same RTL failed seeds 6 and 21 at depth 8, each with an op delivered past the end of a stream
+(cycles 2,908 and 1,063), and no seed at depth 16.
+
+Two stand-in benches showed the parsing. One that printed the rate and ``BENCH PASS`` without the latency failed its
+depth with ``MISS figure not printed``, and one that exited 3 after ``BENCH PASS`` failed both runs. A copy whose top
+file is missing failed its build, and both runs of that depth failed as not run.
 
 Results
 -------
@@ -276,6 +335,37 @@ about 340,000 lines. Its bad case builds again and stops after the first March p
 ``make check-cases-checks`` therefore takes about 27 minutes, and about 4 without the March case
 (``CHECKS_ONLY='^(sram|slvt|scan|reset)'``).
 
+On the RTL of commit 59a08cc, the line register's early accept with drop and re-read at a default depth of 8, the
+depth checks gave the figures below, next to those of commit 816a5da. The RTL of commits 88be674 and 676487a, the same
+design before the line cache's later assertions, gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - ``QUEUE_DEPTH``
+     - 816a5da (record D1)
+     - 59a08cc (early accept)
+   * - 8
+     - 5.34, latency 5, both runs pass, seeds 6 and 21 fail
+     - 6.00, latency 5, both runs pass, no seed fails
+   * - 9
+     - 5.34, latency 5, both runs pass
+     - 6.00, latency 5, both runs pass
+   * - 12
+     - 6.00, latency 5, both runs pass
+     - 6.00, latency 5, both runs pass
+   * - 16
+     - 6.00, latency 5, both runs pass, no seed fails
+     - 6.00, latency 5, both runs pass, no seed fails
+   * - verdict
+     - ``check-depths`` FAIL, ``check-depths-seeds`` FAIL (2 of 60)
+     - ``check-depths`` PASS, ``check-depths-seeds`` PASS (60 of 60)
+
+``check-depths`` took between 171 and 194 s on these commits, almost all of it building the four benches side by side on
+four cores. Each build spent 80 to 130 s in Verilator and about 70 s compiling. ``check-depths-seeds`` took 5 s after it
+and 149 s from an empty folder, where it builds depths 8 and 16.
+
 Open items
 ----------
 
@@ -289,5 +379,12 @@ Open items
   reported worst is exact only among those searched.
 - The March check overlaps the sign-off command's gatesim, which runs the same bench run on the final netlist with cell
   models of its own. Ours adds the cycle limit and the kit's models, at 28 minutes a run.
+- The depth check builds depths 8, 9, 12 and 16 only. Depths 10, 11 and 13 to 15 are not run, and record D1 saw
+  ``redirects`` fail at depth 10 on earlier RTL.
+- The rate comes from one run, ``workload``, a straight stream of eight-op lines with ``uop_ready`` always high. The
+  rate with other line lengths or with rename stalling is measured at no depth, the default included.
+- The seed sweep covers ``redirects`` at depths 8 and 16 alone and is run by hand, outside ``make checks``.
+- The depth benches are compiled at -O0 and the sign-off bench at -O1. The runs matched at one depth and are not
+  compared at every build.
 - The bad netlists of the reset and March cases are edits of the netlist under check. They need a flop behind
   ``fetch_ready`` and the instance ``u_line_cache.u_slot_ram_03.u_macro``, and the case target stops if either is gone.
