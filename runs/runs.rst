@@ -239,3 +239,13 @@ area without macros.
      - 0 in judged rules
      - 9,307
      - S8, the whole sign-off run of layout R5
+   * - D2
+     - 59a08cc
+     - bench at depths 8, 9, 12, 16
+     - none
+     - none
+     - none
+     - not routed
+     - not routed
+     - none
+     - D2, early accept at queue depth 8
