@@ -42,14 +42,15 @@ signoff:
 # CI
 # Make runs each recipe as one shell script here, which without set -e would end on the status of its
 # last line alone.
-# The flow through placement runs beside the bench, coverage and mutants, which it does not read.
+# The flow through placement and its bad cases run beside the bench, coverage, mutants and the depth
+# check, which do not read them. The bad cases of the floorplan stage run while placement does.
 ci:
 	set -e
 	mkdir -p build
-	$(MAKE) place > build/ci_place.log 2>&1 &
+	$(MAKE) -j 3 --output-sync=target check-floorplan > build/ci_place.log 2>&1 &
 	place=$$!
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants || { wait $$place; exit 1; }
-	wait $$place || { tail -n 40 build/ci_place.log; echo "ci: the flow through placement failed"; exit 1; }
+	$(MAKE) check-depths || { wait $$place; exit 1; }
+	wait $$place || { tail -n 40 build/ci_place.log; echo "ci: the flow through placement or its checks failed"; exit 1; }
 	cat build/ci_place.log
-	$(MAKE) check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb
