@@ -100,9 +100,64 @@ Results of layouts R3 to R5, from the scan stage's log:
 7,342 scan flops lie on the chains, against the limit of 1,000 a chain. No chain is inverted at its scan output, since
 each holds an even number of stages.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
 ``buffer_ports`` leaves out inputs under case analysis, so the scan stage buffers ``scan_en`` and ``test_mode`` itself.
-``repair_design`` then built the ``scan_en`` net of 7,327 loads as a string of 14 large buffers, about 1.3 ns at SS. That
-is inside the 5 ns that shift mode gives the input at 100 MHz, but a tree would be shorter, and it is listed as open.
+Each port buffer stands at the core edge below its pin, whose place the stage reads from the database. Left to
+``repair_design``, the ``scan_en`` net of 7,342 loads became a string of 175 BUFx24 cells on 17 levels, 1.41 ns from the
+port to the last SE pin at SS. The scan stage now builds a tree instead:
+
+- The SE pins are cut into clusters of at most 24 by halving the longer side of their bounding box, again and again,
+  and each cluster gets a BUFx6f at the mean place of its pins.
+- The leaf buffers are clustered the same way, at most eight to a BUFx12, and those again, until one BUFx12 is left.
+  The port buffer, made a BUFx12, drives that one.
+- ``detailed_placement`` in the same stage makes the new buffers legal.
+- Every net of the tree is marked do-not-touch, so the repair of the later stages leaves it as built. The buffers are not
+  marked, since ``global_connect`` skips the supply pins of a marked instance and the stage then failed its supply check.
+
+The tree has five buffer levels from the port. A BUFx6f drives 24 SE pins of about 1.05 fF each and their local wire, 37 fF
+in all, in about 50 ps at SS. The top net runs about 120 um from the port buffer to the mean place of all SE pins, near
+the middle of the core. The tree's 352 buffers take 55 um2, against 77 um2 for the string.
+
+``flow/scan_enable_report.tcl`` runs after the scan stage and writes ``scan_enable.rpt`` beside the stage's log. It
+frees ``scan_en`` from its case analysis, times it against ``clk`` on the placement estimate, and follows the net from
+the port through every buffer to its loads. Run E1 placed the present RTL again, with the figures of P6, and ran the
+old and the new scan stage on that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` on the scan stage's database
+     - string from ``repair_design``
+     - tree
+   * - buffer levels from the port
+     - 17
+     - 5
+   * - buffers
+     - 1 BUFx12, 175 BUFx24
+     - 46 BUFx12, 306 BUFx6f
+   * - insertion delay to the latest SE pin, SS (ps)
+     - 1,412.8
+     - 410.9
+   * - insertion delay to the latest SE pin, FF (ps)
+     - 877.7
+     - 288.9
+   * - slew at that pin, SS and FF (ps)
+     - 55.7, 45.3
+     - 65.0, 47.0
+   * - worst slew at any SE pin, SS and FF (ps)
+     - 112.8, 104.8
+     - 78.0, 58.4
+   * - earliest SE pin, SS (ps)
+     - 68.6
+     - 332.9
+
+The latest pin of the tree is ``register_ops[376]``, of the string ``u_build_path.u_aligner.stream_next_va[17]``. Shift
+gives ``scan_en`` 5 ns from the port at 100 MHz, of which the tree takes 8%. Before legalization the tree read 374 ps at
+SS, so the moves of ``detailed_placement`` cost about 37 ps. The clock, clock repair and global route stages
+left the tree as it was, and the report on each of their databases gave the same figures. The slew at the latest pin is 9 ps higher than
+the string's, since a BUFx6f drives 24 pins there, where each BUFx24 of the string drove up to 55.
 
 Clock trees
 -----------

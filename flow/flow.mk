@@ -68,12 +68,14 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp | $(FLOW_BUILD)/lib/unpacked
 place: $(FLOW_BUILD)/place.odb
 
 # SCAN
-$(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/place.odb flow/scan.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
+$(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/place.odb flow/scan.tcl flow/scan_enable_report.tcl flow/setup.tcl flow/backend.tcl flow/constraints/uoc_func.sdc flow-always
 	$(flow_stamp)
 
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.stamp | $(FLOW_BUILD)/lib/unpacked
 	$(call flow_run,scan,$(FLOW_OPENROAD) flow/scan.tcl)
-	@grep -E "^(scan flops|chain|lockup)" $(FLOW_BUILD)/scan.log
+	$(call flow_run,scan_enable_report,$(FLOW_OPENROAD) flow/scan_enable_report.tcl)
+	@grep -E "^(scan flops|chain|lockup|scan enable)" $(FLOW_BUILD)/scan.log
+	@cat $(FLOW_BUILD)/scan_enable.rpt
 
 scan: $(FLOW_BUILD)/scan.odb
 

@@ -11,6 +11,11 @@ set chain_limit 1000
 set band_height 5000
 set lockup_master DLLx1_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+set enable_leaf_size 24
+set enable_branch_size 8
+set enable_leaf_buffer BUFx6f_ASAP7_75t_L
+set enable_branch_buffer BUFx12_ASAP7_75t_L
+set enable_root_buffer BUFx12_ASAP7_75t_L
 
 proc master_of {name} {
     set master [[ord::get_db] findMaster $name]
@@ -251,8 +256,75 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "lockup latches: $lockups"
 
+# SCAN ENABLE TREE
+# Left to repair_design, the scan_en net became a string of 17 buffer levels, 1.4 ns at SS. The
+# loads are cut instead into clusters of nearby pins, each driven by a buffer at its centre, and
+# those buffers again, level by level, down to one buffer, which the port buffer at the south pin
+# drives.
+proc clusters {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set parts [expr {($count + $size - 1) / $size}]
+    set cut [expr {$count * ($parts / 2) / $parts}]
+    return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] [clusters [lrange $sorted $cut end] $size]]
+}
+
+set enable_root [$block findInst scan_en_input_buffer]
+set enable_net [[$enable_root findITerm Y] getNet]
+set items {}
+foreach terminal [$enable_net getITerms] {
+    if {[$terminal isInputSignal]} {
+        lappend items [list {*}[centre [$terminal getInst]] $terminal]
+    }
+}
+puts "scan enable loads: [llength $items]"
+set tree_nets [list $enable_net]
+set level 0
+while {[llength $items] > 1} {
+    incr level
+    set size [expr {$level == 1 ? $enable_leaf_size : $enable_branch_size}]
+    set master [master_of [expr {$level == 1 ? $enable_leaf_buffer : $enable_branch_buffer}]]
+    set next {}
+    foreach cluster [clusters $items $size] {
+        set index [llength $next]
+        set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+        set net [odb::dbNet_create $block scan_en_${level}_$index]
+        [$buffer findITerm Y] connect $net
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+        place_near $buffer $x $y
+        lappend tree_nets $net
+        foreach item $cluster {
+            set terminal [lindex $item 2]
+            $terminal disconnect
+            $terminal connect $net
+        }
+        lappend next [list $x $y [$buffer findITerm A]]
+    }
+    puts "scan enable level $level: [llength $next] buffers [$master getName], up to $size loads each"
+    set items $next
+}
+$enable_root swapMaster [master_of $enable_root_buffer]
+set terminal [lindex $items 0 2]
+$terminal disconnect
+$terminal connect $enable_net
+
+# Later repair would take the tree for a slow net and string it again, so its nets are kept from
+# every resizer command. The buffers are left free, since global_connect skips the supply pins of
+# an instance that is kept.
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+
 # REPAIR
-# scan_en is held in the functional mode, so it is freed for repair_design to buffer its 7,000 loads.
+# scan_en and test_mode are held in the functional mode, so they are freed for repair_design, which
+# buffers test_mode and leaves the scan enable tree as it is.
 free_test_controls
 estimate_parasitics -placement
 repair_design -slew_margin 20
