@@ -159,6 +159,74 @@ SS, so the moves of ``detailed_placement`` cost about 37 ps. The clock, clock re
 left the tree as it was, and the report on each of their databases gave the same figures. The slew at the latest pin is 9 ps higher than
 the string's, since a BUFx6f drives 24 pins there, where each BUFx24 of the string drove up to 55.
 
+Shift timing between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester drives ``clk`` and ``ring_clk`` in shift from one source at 100 MHz, in phase. The shift constraints used to
+declare the two clocks asynchronous, with a 10 ns bound that ignored clock latency and no hold check. The hop from each
+lockup latch into the first ``clk`` flop of chains 3, 4 and 5 was then never timed against the skew between the trees,
+whose late arrivals at SS are about 101 ps for ``ring_clk`` and 357 ps for ``clk``.
+
+The shift constraints now time the two clocks together, with the same period and waveform and no exception between them
+but one. In shift every scan flop takes SI, so the D inputs of the two ``clk`` synchronizer first stages, which ``ring_clk``
+flops drive, capture nothing. Their hold checks against the later ``clk`` tree, -167.7 ps and -110.8 ps at SS and
+-114.5 ps and -72.9 ps at FF, are set false, and their setup stays timed. With that, the worst hold of the shift mode on
+the same database is 26.4 ps at SS and 9.4 ps at FF. The sign-off crossing check passes with the change, since it takes shift as a mode
+that only shifts the chains and does not search it.
+
+Each hop in two steps, on the clock repair database of run E1 with propagated clocks and the placement estimate. The
+latch is clocked by ``ring_clk`` and open while it is low. Slack in ps, setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - step
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - 3
+     - ``ring_out[4]`` to ``scan_lockup_3``
+     - 4,902.6
+     - 42.7
+     - 4,932.8
+     - 17.5
+   * - 3
+     - ``scan_lockup_3`` to ``u_line_cache.u_replacement.tree[13][6]``
+     - 5,049.7
+     - 4,808.1
+     - 5,027.4
+     - 4,875.3
+   * - 4
+     - ``ring_out[7]`` to ``scan_lockup_4``
+     - 4,902.3
+     - 43.1
+     - 4,932.5
+     - 17.9
+   * - 4
+     - ``scan_lockup_4`` to ``bist_fail[13]``
+     - 5,101.3
+     - 4,769.0
+     - 5,052.2
+     - 4,854.1
+   * - 5
+     - ``u_ring_node.fail_copy[11]`` to ``scan_lockup_5``
+     - 4,864.6
+     - 77.6
+     - 4,914.4
+     - 33.0
+   * - 5
+     - ``scan_lockup_5`` to ``u_line_cache.u_slot_ram_15.bist_fail``
+     - 5,091.8
+     - 4,777.0
+     - 5,043.2
+     - 4,863.4
+
+The latch gives the step into the ``clk`` flop half a period each way, less the 250 ps by which the ``clk`` tree is later,
+so hold there is met by 4.8 ns. Under the old constraints the same steps read 9,867 to 9,921 ps of setup at SS against the
+bound and had no hold check. The step into the latch lies inside ``ring_clk`` and was timed before as now.
+
 Clock trees
 -----------
 

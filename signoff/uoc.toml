@@ -45,7 +45,7 @@ reason = "the flow swaps every flop for a scan flop before placement and stitche
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from clk to ring_clk flops, open while clk is low"
+reason = "lockup latches where a scan chain passes from its ring_clk flops to its clk flops, clocked by ring_clk and open while it is low, so the first clk flop takes the last ring flop's bit half a shift period later"
 
 # CROSSINGS
 [[crossing]]

@@ -48,9 +48,11 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # CROSSINGS
-# The clocks stay asynchronous in shift. Each crossing is bounded to one shift period and has no
-# hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The tester drives clk and ring_clk in shift from one source, both at 100 MHz and in phase, so the
+# two clocks are timed together here, each with its own tree. The chains that hold ring flops pass
+# into their clk flops through a lockup latch that is open while ring_clk is low, which leaves half
+# a shift period for setup and for hold against the skew between the two trees.
+# In shift every scan flop takes SI, so the D input of each clk synchronizer's first stage, which a
+# ring_clk flop drives, captures nothing. Its hold check against the later clk tree is left out.
+set_false_path -hold -from [get_clocks ring_clk] \
+    -to [get_pins {u_cache_enable_synchronizer.first_stage*/D u_bist_controller.u_start_synchronizer.first_stage*/D}]
