@@ -355,3 +355,26 @@ Fill and outputs
 - ``stream.py`` reads the DEF in KLayout with the kit's layer map and every LEF named in full, then fills the cells from
   the kit's three GDS libraries. The fakeram macros have no layout in the kit and stay empty cells. Any other empty cell
   stops the stream.
+
+Layout pictures
+---------------
+
+``make image`` draws ``doc/images/placed.png`` from the placed database for a quick look, and ``make image-routed``
+draws ``doc/images/routed.png`` from the final database for the README. ``layout_image.tcl`` writes the outline, each
+macro with the sides that hold its signal pins, and each standard cell with its signal nets to a list in the build
+folder. ``layout_image.py`` draws that list in KLayout, 1,200 pixels wide, with a legend under the outline.
+
+- Tap, fill and decap cells are left out. Each macro is drawn grey with a black bar along each side that holds pins.
+- Synthesis flattens the design, so only registers keep their unit's instance path, such as ``u_line_cache`` or
+  ``u_uop_queue``. A register that drives a net of the top level is named after that net, and takes the unit that
+  drives it, so ``register_ops`` belongs to the line register and ``group_ops`` to the build path.
+- Every other cell takes the group that most of its neighbours hold, spreading outward from the registers one net at a
+  time. Nets of more than 16 pins pass no group, since resets, enables and selects join several units. Cells that no
+  such net reaches stay grey. They are the buffers that repair puts on nets of high fanout and, from the clock stage
+  on, the clock and scan enable trees.
+- The groups are the line cache, the build path, the line register, the uop queue, the output stage with the redirect
+  control, and the ring node with the BIST controller and the reset synchronizers.
+
+On the placed database of run E1 the registers and their nets named 7,337 of 69,857 cells, and 639 stayed grey, 616
+of them repair buffers. On its clock repair database 2,688 of 73,995 stayed grey, among them the 980 buffers and 734 load
+cells of the clock trees and the 352 buffers of the scan enable tree.
