@@ -100,9 +100,132 @@ Results of layouts R3 to R5, from the scan stage's log:
 7,342 scan flops lie on the chains, against the limit of 1,000 a chain. No chain is inverted at its scan output, since
 each holds an even number of stages.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
 ``buffer_ports`` leaves out inputs under case analysis, so the scan stage buffers ``scan_en`` and ``test_mode`` itself.
-``repair_design`` then built the ``scan_en`` net of 7,327 loads as a string of 14 large buffers, about 1.3 ns at SS. That
-is inside the 5 ns that shift mode gives the input at 100 MHz, but a tree would be shorter, and it is listed as open.
+Each port buffer stands at the core edge below its pin, whose place the stage reads from the database. Left to
+``repair_design``, the ``scan_en`` net of 7,342 loads became a string of 175 BUFx24 cells on 17 levels, 1.41 ns from the
+port to the last SE pin at SS. The scan stage now builds a tree instead:
+
+- The SE pins are cut into clusters of at most 24 by halving the longer side of their bounding box, again and again,
+  and each cluster gets a BUFx6f at the mean place of its pins.
+- The leaf buffers are clustered the same way, at most eight to a BUFx12, and those again, until one BUFx12 is left.
+  The port buffer, made a BUFx12, drives that one.
+- ``detailed_placement`` in the same stage makes the new buffers legal.
+- Every net of the tree is marked do-not-touch, so the repair of the later stages leaves it as built. The buffers are not
+  marked, since ``global_connect`` skips the supply pins of a marked instance and the stage then failed its supply check.
+
+The tree has five buffer levels from the port. A BUFx6f drives 24 SE pins of about 1.05 fF each and their local wire, 37 fF
+in all, in about 50 ps at SS. The top net runs about 120 um from the port buffer to the mean place of all SE pins, near
+the middle of the core. The tree's 352 buffers take 55 um2, against 77 um2 for the string.
+
+``flow/scan_enable_report.tcl`` runs after the scan stage and writes ``scan_enable.rpt`` beside the stage's log. It
+frees ``scan_en`` from its case analysis, times it against ``clk`` on the placement estimate, and follows the net from
+the port through every buffer to its loads. Run E1 placed the present RTL again, with the figures of P6, and ran the
+old and the new scan stage on that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` on the scan stage's database
+     - string from ``repair_design``
+     - tree
+   * - buffer levels from the port
+     - 17
+     - 5
+   * - buffers
+     - 1 BUFx12, 175 BUFx24
+     - 46 BUFx12, 306 BUFx6f
+   * - insertion delay to the latest SE pin, SS (ps)
+     - 1,412.8
+     - 410.9
+   * - insertion delay to the latest SE pin, FF (ps)
+     - 877.7
+     - 288.9
+   * - slew at that pin, SS and FF (ps)
+     - 55.7, 45.3
+     - 65.0, 47.0
+   * - worst slew at any SE pin, SS and FF (ps)
+     - 112.8, 104.8
+     - 78.0, 58.4
+   * - earliest SE pin, SS (ps)
+     - 68.6
+     - 332.9
+
+The latest pin of the tree is ``register_ops[376]``, of the string ``u_build_path.u_aligner.stream_next_va[17]``. Shift
+gives ``scan_en`` 5 ns from the port at 100 MHz, of which the tree takes 8%. Before legalization the tree read 374 ps at
+SS, so the moves of ``detailed_placement`` cost about 37 ps. The clock, clock repair and global route stages
+left the tree as it was, and the report on each of their databases gave the same figures. The slew at the latest pin is 9 ps higher than
+the string's, since a BUFx6f drives 24 pins there, where each BUFx24 of the string drove up to 55.
+
+Shift timing between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester drives ``clk`` and ``ring_clk`` in shift from one source at 100 MHz, in phase. The shift constraints used to
+declare the two clocks asynchronous, with a 10 ns bound that ignored clock latency and no hold check. The hop from each
+lockup latch into the first ``clk`` flop of chains 3, 4 and 5 was then never timed against the skew between the trees,
+whose late arrivals at SS are about 101 ps for ``ring_clk`` and 357 ps for ``clk``.
+
+The shift constraints now time the two clocks together, with the same period and waveform and no exception between them
+but one. In shift every scan flop takes SI, so the D inputs of the two ``clk`` synchronizer first stages, which ``ring_clk``
+flops drive, capture nothing. Their hold checks against the later ``clk`` tree, -167.7 ps and -110.8 ps at SS and
+-114.5 ps and -72.9 ps at FF, are set false, and their setup stays timed. With that, the worst hold of the shift mode on
+the same database is 26.4 ps at SS and 9.4 ps at FF. The sign-off crossing check passes with the change, since it takes shift as a mode
+that only shifts the chains and does not search it.
+
+Each hop in two steps, on the clock repair database of run E1 with propagated clocks and the placement estimate. The
+latch is clocked by ``ring_clk`` and open while it is low. Slack in ps, setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - step
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - 3
+     - ``ring_out[4]`` to ``scan_lockup_3``
+     - 4,902.6
+     - 42.7
+     - 4,932.8
+     - 17.5
+   * - 3
+     - ``scan_lockup_3`` to ``u_line_cache.u_replacement.tree[13][6]``
+     - 5,049.7
+     - 4,808.1
+     - 5,027.4
+     - 4,875.3
+   * - 4
+     - ``ring_out[7]`` to ``scan_lockup_4``
+     - 4,902.3
+     - 43.1
+     - 4,932.5
+     - 17.9
+   * - 4
+     - ``scan_lockup_4`` to ``bist_fail[13]``
+     - 5,101.3
+     - 4,769.0
+     - 5,052.2
+     - 4,854.1
+   * - 5
+     - ``u_ring_node.fail_copy[11]`` to ``scan_lockup_5``
+     - 4,864.6
+     - 77.6
+     - 4,914.4
+     - 33.0
+   * - 5
+     - ``scan_lockup_5`` to ``u_line_cache.u_slot_ram_15.bist_fail``
+     - 5,091.8
+     - 4,777.0
+     - 5,043.2
+     - 4,863.4
+
+The latch gives the step into the ``clk`` flop half a period each way, less the 250 ps by which the ``clk`` tree is later,
+so hold there is met by 4.8 ns. Under the old constraints the same steps read 9,867 to 9,921 ps of setup at SS against the
+bound and had no hold check. The step into the latch lies inside ``ring_clk`` and was timed before as now.
 
 Clock trees
 -----------
@@ -232,3 +355,26 @@ Fill and outputs
 - ``stream.py`` reads the DEF in KLayout with the kit's layer map and every LEF named in full, then fills the cells from
   the kit's three GDS libraries. The fakeram macros have no layout in the kit and stay empty cells. Any other empty cell
   stops the stream.
+
+Layout pictures
+---------------
+
+``make image`` draws ``doc/images/placed.png`` from the placed database for a quick look, and ``make image-routed``
+draws ``doc/images/routed.png`` from the final database for the README. ``layout_image.tcl`` writes the outline, each
+macro with the sides that hold its signal pins, and each standard cell with its signal nets to a list in the build
+folder. ``layout_image.py`` draws that list in KLayout, 1,200 pixels wide, with a legend under the outline.
+
+- Tap, fill and decap cells are left out. Each macro is drawn grey with a black bar along each side that holds pins.
+- Synthesis flattens the design, so only registers keep their unit's instance path, such as ``u_line_cache`` or
+  ``u_uop_queue``. A register that drives a net of the top level is named after that net, and takes the unit that
+  drives it, so ``register_ops`` belongs to the line register and ``group_ops`` to the build path.
+- Every other cell takes the group that most of its neighbours hold, spreading outward from the registers one net at a
+  time. Nets of more than 16 pins pass no group, since resets, enables and selects join several units. Cells that no
+  such net reaches stay grey. They are the buffers that repair puts on nets of high fanout and, from the clock stage
+  on, the clock and scan enable trees.
+- The groups are the line cache, the build path, the line register, the uop queue, the output stage with the redirect
+  control, and the ring node with the BIST controller and the reset synchronizers.
+
+On the placed database of run E1 the registers and their nets named 7,337 of 69,857 cells, and 639 stayed grey, 616
+of them repair buffers. On its clock repair database 2,688 of 73,995 stayed grey, among them the 980 buffers and 734 load
+cells of the clock trees and the 352 buffers of the scan enable tree.
