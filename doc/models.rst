@@ -13,6 +13,9 @@ Both Murphi models work at one set, two ways and two lines, the smallest size at
   than the one written (design review DR-4).
 - One set is enough, because fills, hits and flushes meet only within a set.
 
+The pipeline model also runs at four and at five lines, because the line register drops a line only behind two others of
+its stream.
+
 Running the models
 ------------------
 
@@ -26,8 +29,9 @@ rumur``). Its generated C is compiled with ``-O2 -mcx16`` and the verifiers use 
    * - command
      - what it does
    * - ``make model``
-     - builds both models and the deep pipeline run into ``build/murphi/`` and runs them. It fails when a model cannot be
-       built, or when a verifier finds an error, does not print its verdict, or runs past 600 s.
+     - builds both models and the deep and stream pipeline runs into ``build/murphi/`` and runs them. It fails when a model
+       cannot be built, or when a verifier finds an error, leaves a cover unmet, does not print its verdict, or runs past
+       600 s.
    * - ``make model-faults``
      - runs every case in ``tests/cases/murphi/``. Each case is a patch to a model that puts one rule in its naive form, and it fails unless
        each case gives a counterexample of the kind listed for it.
@@ -112,10 +116,11 @@ checks it cycle by cycle.
 Pipeline model
 --------------
 
-The pipeline model is ``murphi/pipeline.m``. One firing of its single rule is one cycle and the edge that ends it. The inputs
+The pipeline model is ``murphi/pipeline.m``. One firing of its cycle rule is one cycle and the edge that ends it. The inputs
 sampled at the edge are chosen freely: a redirect to any line with or without a flush, a completed line offered by the build
-path, ``uop_ready``, and the level of the BIST request. The build path and the queue are not modeled beyond the lines they
-offer and take.
+path, ``uop_ready``, and the level of the BIST request. The build path is not modeled beyond the lines it offers. The line
+register, the queue and the output register are modeled by their op counts at a ``QUEUE_DEPTH`` of 8, with lines of one to
+eight ops and bundles of up to six.
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +139,29 @@ offer and take.
      - lookup comparing its tag word
      - cycle 1
    * - ``access``
-     - registered set and hit way
+     - set and hit way at the head of the hit queue
      - cycle 2, data address
    * - ``data_out``
      - op-slot read data, undefined when not read
      - cycle 3
    * - ``transfer``
-     - hit whose line is on the bank mux
+     - read register, the hit whose line is on the bank mux and offered to the line register
      - cycle 3
-   * - ``line_register``
-     - line register
-     - cycle 4
+   * - ``dropped``
+     - ``read_drop`` registered by the cache
+     - read stage
+   * - ``previous``
+     - set and way of the dropped line, undefined when ``dropped`` is clear
+     - read stage
+   * - ``back``
+     - the line read after the dropped one
+     - read stage
+   * - ``held``
+     - ops in the line register and the queue together, the line register's ``held_ops``
+     - cycle 4 and queue
+   * - ``output_valid``
+     - the output register holds a bundle (``uop_valid[0]``)
+     - output stage
    * - ``tag``, ``valid``, ``data``
      - tag word of the set, valid bits, op slots of each way
      - macros and flops
@@ -164,7 +181,13 @@ offer and take.
      - controller state (off, hold, run, done) and the synchronized request
      - BIST controller
    * - ``expected``
-     - the next line that rename must receive
+     - the next line that the line register must take
+     - checker
+   * - ``missed``
+     - the line at which the stream's lookups missed
+     - checker
+   * - ``counting``
+     - the line register took a line at the last edge, and its op count is still to be chosen
      - checker
 
 In each cycle the model forms every macro address and enable from registers, because ``redirect_valid`` and ``uop_ready`` come
@@ -173,19 +196,30 @@ too late in the cycle. It then applies the edge.
 - A lookup in cycle 1 compares the tag word with its key under the valid bits. A hit is accepted into cycle 2 when cycle 2
   is free at the edge. The next lookup, formed from the hit entry, reads at the same edge. A hit that cannot be accepted reads
   its tag word again.
-- Cycle 2 reads the op slots at the edge and moves to cycle 3. When the line register is full, the line in cycle 3 reads its
-  way again and cycle 2 waits, because the macros do not hold their read data.
-- The line register takes the line of cycle 3 at an edge where it is empty or where ``uop_ready`` empties it.
+- The line register accepts the line of cycle 3, from registers, when ``held`` is at most 8 + 6. Without stream breaks a
+  bundle takes min(6, ``held``) ops, so this is the plan's test that what the line register and the queue hold, less the
+  bundle, fits in the queue.
+- The output register loads when it is empty or when ``uop_ready`` is high. At that edge the line register takes an accepted
+  line if the output register loads or if ``held`` is at most 8. Otherwise the line is dropped, and the line register and the
+  queue keep what they hold.
+- At each edge the bundle leaves, the queue takes what is left up to eight ops, and the line register keeps the rest. A line
+  taken replaces what the line register keeps. Its op count, one to eight, is chosen by a second rule right after the edge.
+- A line that is not accepted reads its way again at once. When the line is accepted, or cycle 3 is empty, the read stage
+  advances. It reads the back register if that holds a line, and otherwise the hit in cycle 2, which frees cycle 2.
+- In the cycle after a drop the line register is offered no line. The read stage reads the dropped line again from
+  ``previous`` and moves the line that the macros show, read at the edge of the drop, into ``back``.
 - The fill engine reads the set at an edge that no lookup uses. In the next cycle it compares the line with both ways and
   drops it on a match. Otherwise it merges the entry into the victim's word and writes tag word and ops at that edge, or
-  later from the fill write register. The write goes only at an edge that no lookup uses and when cycles 1 to 3 hold no
-  lookup. The engine takes a new line when idle, at the edge of its write, or when its line is dropped.
+  later from the fill write register. The write goes only at an edge that no lookup uses and while no hit is pending: a
+  lookup in cycles 1 to 3, a dropped line or a line in the back register. The engine takes a new line when idle, at the edge
+  of its write, or when its line is dropped.
 - The victim is an invalid way, or else the way not used last. Accepted hits and fills update the replacement state.
-- A redirect empties cycles 0 to 3 and the line register and registers its target. With a flush it also clears the valid
-  bits, cancels the buffered line and the fill, and marks every held line as decoded before the flush.
+- A redirect empties cycles 0 to 3, the dropped flag, the back register, the line register, the queue and the output
+  register, and registers its target. With a flush it also clears the valid bits, cancels the buffered line and the fill, and
+  marks every held line as decoded before the flush.
 - The BIST request raises the hold at the next edge. The hold makes lookups miss, cancels the buffered line and the fill,
-  and keeps the valid bits clear. The controller takes the macros when cycles 2 and 3 are empty and the engine is idle,
-  tests for one cycle, and releases the hold once the request falls.
+  and keeps the valid bits clear. The controller takes the macros when cycles 2 and 3 are empty, no line is dropped or
+  waits in the back register, and the engine is idle. It tests for one cycle and releases the hold once the request falls.
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +229,67 @@ too late in the cycle. It then applies the edge.
      - holds that
    * - ownership
      - At each edge at most one of the lookup, the fill read, the fill write and BIST uses the tag macro port, and at most
-       one of the line reads, the fill write and BIST uses the op-slot port. BIST never owns the macros while cycle 2 or 3
-       holds a hit.
+       one of the line reads (cycle 2, the line read again at once, the back register and the dropped line), the fill write
+       and BIST uses the op-slot port. The fill never writes while a hit waits in cycle 2 or 3, is dropped or waits in the
+       back register (design review DR-13 and DR-15). BIST never owns the macros while any of these holds a hit (DR-14 and
+       DR-17).
    * - data
-     - At most one way hits (design review DR-3). The line loaded into the line register is the line of the accepted hit's
-       exact key, read by a macro, and decoded after the last flush.
+     - At most one way hits (design review DR-3). The line taken by the line register is the line of the hit's exact key,
+       read by a macro, and decoded after the last flush.
    * - order
-     - Lines reach rename in stream order from the redirect target, each once, and none after the line that ends the stream.
+     - Lines reach the line register in stream order from the redirect target, each once, and none after the line that ends
+       the stream. The line register takes a line only at an edge where everything it holds leaves into the bundle and the
+       queue. Once no hit is pending, the stream's lookups have missed at the line that the line register expects next, so
+       the hit path lost no line on the way.
    * - deadlock
-     - From every state a state can be reached where the hit path is empty, the fill engine is idle and BIST is off.
+     - From every state a state can be reached where the hit path, the read stage, the line register, the queue and the
+       output register are empty, the fill engine is idle and BIST is off.
 
-The small run has two lines, so a stream is at most two lookups long. It never fills cycles 1 to 3 and the line register at
-once, and so never reaches a hit that waits in cycle 1 or 2. The deep run is the same model at four ways and a stream of four
-lines, the least that fills every stage. ``make model`` makes it from ``murphi/pipeline.m`` by changing only the sizes.
+The model counts ops and does not name them. The queue and the output stage keep ops in order by construction, so an op can
+be lost or repeated only where the line register takes a line over ops it still holds, takes a line twice, or takes one out
+of turn. The order check covers all three, and with it every op reaches rename once and in lookup order. The order of ops
+inside the queue and the output stage is left to the bench, which compares every op that reaches rename.
+
+``held`` is the sum that the line register keeps in ``held_ops``, and the accept, the take and the bundle depend on nothing
+else. The queue holds min(``held``, 8) ops, except right after a take, when the new line's ops are all in the line register.
+No decision needs that split, so the model does not keep it.
+
+A drop needs two lines of the stream before it. The first line is taken by an empty line register, and no bundle loads at
+that edge. The second is taken as the first bundle loads, which leaves up to ten ops held behind a full output register. Only
+the third line can then meet a stall with more than eight ops held. A dropped line has a line behind it in the back register
+only in a stream of four, and the back register holds a line while cycle 2 holds the next only in a stream of five. The
+runs therefore reach different cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - run
+     - size
+     - reaches
+   * - small
+     - two ways, two lines, both privileges, three redirects, one BIST request
+     - the accept and the take while rename stalls at random, but no drop
+   * - deep
+     - four ways, four lines, one privilege, two redirects, one BIST request
+     - drops, the back register, a redirect at the edge of a drop and in the cycle after it, a fill and a BIST start that
+       wait for a dropped line, a take while rename stalls
+   * - stream
+     - five ways, five lines, one privilege, one redirect, no BIST request
+     - a hit in cycle 2 that waits behind the back register
+
+Cover statements in the model name each of these cases, and Rumur fails a run that never meets a cover. A cover that a run
+is too small for, or that needs a second redirect or a BIST request that the run does not have, is met by its size term.
+Without those terms the small run fails with all eight covers unmet (242,594 states, 8 errors). ``make model`` makes the
+deep and stream runs from ``murphi/pipeline.m`` by changing only the sizes. The small run never fills cycles 1 to 3 and the
+line register at once, and the deep run is the least that does.
 
 Results
 -------
 
-All runs were made with ``make model`` with two threads. The state and rule counts do not depend on the thread count. The
-times are wall-clock times on a shared machine and vary by a fifth or so from run to run.
+All runs were made with ``make model`` with two threads, on the model as committed with this table. The state and rule
+counts do not depend on the thread count. The times are wall-clock times on a shared machine and vary by a fifth or so from
+run to run.
 
 .. list-table::
    :header-rows: 1
@@ -228,31 +304,47 @@ times are wall-clock times on a shared machine and vary by a fifth or so from ru
      - 1 set, 2 ways, 2 line starts, 6 ops, 2 ASIDs, 2 privileges, 3 redirects, 1 BIST request, 1 core reset
      - 1,274,838
      - 4,588,827
-     - 22 s
+     - 11 s
    * - pipeline
      - 1 set, 2 ways, 2 lines, 1 ASID, 2 privileges, 3 redirects, 1 BIST request
-     - 140,032
-     - 3,724,469
-     - 46 s
+     - 242,594
+     - 7,100,413
+     - 63 s
    * - pipeline, deep
      - 1 set, 4 ways, 4 lines, 1 ASID, 1 privilege, 2 redirects, 1 BIST request
-     - 971,440
-     - 10,379,483
-     - 202 s
+     - 2,068,461
+     - 27,331,551
+     - 322 s
+   * - pipeline, stream
+     - 1 set, 5 ways, 5 lines, 1 ASID, 1 privilege, 1 redirect, no BIST request
+     - 904,835
+     - 4,954,010
+     - 92 s
 
-No run found an error. The deep run was cut down to stay inside five minutes. With one privilege and three redirects it
-explored 2,584,828 states in 700 s without an error, and on an earlier revision of the model, with both privileges and three
-redirects, it had passed 13.4 million states after 25 minutes when we stopped it. It therefore checks one privilege and two
-redirects, and the privilege compare is left to the small run.
+Every pipeline run has a queue depth of 8, lines of one to eight ops and bundles of up to six. No run found an error, and
+every cover was met. The rules fired include the rule that chooses a line's op count.
 
-``make model-faults`` runs the 18 cases in about three minutes, most of it compiling. Every case gives its counterexample
-within 20 s.
+Most of a pipeline run's time goes to Rumur's proof of the deadlock property, which runs on one thread after the search.
+The deep run searched for 115 s and spent the remaining 207 s on that proof. The time-out of each run is 600 s.
+
+- The deep run was cut down to stay inside the time-out before the early accept. With one privilege and three redirects it
+  explored 2,584,828 states in 700 s without an error, and with both privileges and three redirects it had passed 13.4
+  million states after 25 minutes when we stopped it. It therefore checks one privilege and two redirects, and the privilege
+  compare is left to the small run.
+- The stream run with one BIST request explored 4,425,875 states without an error in 532 s, 344 s of them in the liveness
+  proof, too near the time-out to keep. It therefore has no BIST request, and a BIST start that waits for a dropped line is
+  left to the deep run.
+
+``make model-faults`` runs the 23 cases in 72 s with four compile jobs (``make -j4``). Every case gives its counterexample
+within a minute. ``pipeline_stale_merge`` is the slowest, at 28 s to 50 s over our runs.
 
 Counterexamples on the naive rules
 ----------------------------------
 
 Each case below is a copy of a model with one rule in its naive form, marked ``FAULT`` at the change. The bench runs in the
-last column are the ones whose stimulus meets the same case.
+last column are the ones whose stimulus meets the same case. The five cases of the drop also set the sizes at which it
+happens: three ways and three lines, four lines for the fill that waits, and five ways and five lines for the back register,
+each with one privilege and one redirect.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +398,10 @@ last column are the ones whose stimulus meets the same case.
      - ``test=fill_order``
    * - ``pipeline_fill_ignores_waiting_hit``
      - the fill writes whenever no lookup uses the tag port (DR-13)
-     - the fill writes the op slots at the edge where an accepted hit reads them (ownership)
+     - the fill writes while the line of an accepted hit is on offer to the line register (ownership)
      - ``test=fill_order``, ``test=backpressure``
    * - ``pipeline_fill_ignores_compare``
-     - the fill write waits for hits in cycles 2 and 3 only
+     - the fill write waits for hits in cycles 2 and 3 and for lines to be read again, not for a hit in cycle 1 (DR-16)
      - a hit in cycle 1 is accepted at the edge of the write and then reads the victim way's new ops (data)
      - ``test=fill_order``
    * - ``pipeline_bist_early``
@@ -336,6 +428,30 @@ last column are the ones whose stimulus meets the same case.
      - the fill engine takes the tag port when no lookup drove it in the last cycle
      - a redirect's lookup and a fill read drive the tag port in the same cycle (ownership)
      - ``test=fill_order``
+   * - ``pipeline_accept_without_drop``
+     - the line register takes every accepted line, whether or not the bundle leaves
+     - lines of seven and eight ops leave nine ops held behind a full output register, rename stalls, and the third line is
+       taken over the op that the queue has no room for (order)
+     - ``test=backpressure``
+   * - ``pipeline_drop_without_reread``
+     - the cache takes no note of a drop and reads on
+     - the stream's third and last line is dropped and never read again, and the hit path empties before it reaches the
+       line register (order)
+     - ``test=backpressure``
+   * - ``pipeline_fill_ignores_drop``
+     - the fill write waits for hits in cycles 1 to 3 only (DR-15)
+     - a fourth line waits to fill while the stream's last line is dropped. In the cycle after the drop cycles 1 to 3 are
+       empty, and the fill writes at the edge where the dropped line is read again (ownership)
+     - ``test=fill_order``
+   * - ``pipeline_bist_ignores_drop``
+     - ``cache_idle`` waits for cycles 2 and 3 only (DR-17)
+     - BIST takes the macros at the edge where the dropped last line of the stream is read again (ownership)
+     - ``test=bist_traffic``
+   * - ``pipeline_queue_before_back``
+     - an advance reads cycle 2 before the back register
+     - in a stream of five lines the third is dropped, and the fifth leaves cycle 2 ahead of the fourth in the back register
+       (order)
+     - none traced
 
 What the models found
 ---------------------
@@ -355,6 +471,15 @@ What the models found
   stops a duplicate but not a stale merge, which needs the read-after-write order.
 - A flush and a fill write at one edge leave the line invalid, as the interface note states. Letting the fill's valid bit
   win brings back a line decoded before the flush.
+- In the cycle after the drop of a stream's last line, cycles 1 to 3 and the back register can all be empty while the
+  dropped line still waits to be read again. A fill or a BIST start that looks only at the stages takes the op-slot port at
+  the edge of the re-read. The dropped flag has to count as a pending hit by itself, as the plan now states.
+- A line read again after a drop is dropped again when rename still stalls, so the previous register has to load from the
+  read register at that drop too (DR-19). The counterexample of ``pipeline_fill_ignores_drop`` drops the same line twice in
+  three cycles.
+- A run of four lines cannot tell the back register's order from the hit queue's. A probe that reads cycle 2 first found no
+  error in 412,302 states at four ways and four lines with one redirect, and fails at five. The stream run exists for this
+  reason.
 
 What the models leave out
 -------------------------
@@ -371,29 +496,47 @@ Message model:
 
 Pipeline model:
 
-- The build path and the queue. Lines are offered at any cycle with any key, and the line register empties at an edge with
-  ``uop_ready`` high. Ops delivered by the build path after a miss are not checked here.
+- The build path, its groups and stream breaks. Lines are offered at any cycle with any key. ``group_ready`` is not modeled,
+  and ops delivered by the build path after a miss are not checked here. The order check holds that once no hit is pending
+  every line of the stream up to its miss has reached the line register, which is what the gate of a group relies on (design
+  review DR-20), but the gate itself is not checked.
+- The identity of ops. The queue and the output stage are counted, and the order of ops inside them rests on their
+  construction and the bench.
+- A line's op count is chosen when the line register takes it and is not kept with the line in the cache, so a line read
+  again may come back with another count. This allows more than the design does and hides no error.
+- The hit queue has one entry, cycle 2, where the design has three. The lookup issue rule and the queue's room (DR-21) are
+  left to the RTL assertion.
+- The registered redirect. The model clears the hit path, the read stage, the line register, the queue and the output
+  register at the edge that samples a redirect. The design clears them one edge later, so a drop or take at that later edge
+  (DR-18) is not modeled.
 - The second tag macro and the second op-slot bank. Both ways stand in one tag word, and the alternation of victims between
   the tag macros is not modeled.
-- The tree pseudo-LRU of eight ways. The model keeps the way used last, which for two ways is the same thing.
+- The tree pseudo-LRU of eight ways. The model keeps the way used last, which for two ways is the same thing. In the runs
+  of three to five ways the victim, when no way is invalid, is way ``WAYS - 1 - recent``, which with three or five ways can
+  be the way used last. The victim decides only which line is lost, and no check depends on it.
 - The BIST run itself, which takes one cycle, and the synchronizer on the request.
 - The core reset, ``cache_enable`` and the ring.
 - ASIDs. The small run has one ASID, and the ASID compare is checked in the message model.
-- The deep run has one privilege and two redirects, as above.
+- The deep run has one privilege and two redirects, and the stream run one privilege, one redirect and no BIST request, as
+  above.
 
 What we had to decide
 ---------------------
 
-- The op-slot address comes from registers. A line in cycle 3 that may not find the line register free reads its way again,
-  and the hit in cycle 2 waits a cycle. This costs a cycle only while ``uop_ready`` holds the line register.
-- The line register takes the next line at the edge where it empties.
+- The op-slot address comes from registers, so the accept assumes that the bundle leaves. A line that fits only then is
+  dropped when rename stalls and read again one cycle later.
+- The model keeps the sum of the ops in the line register and the queue, as ``held_ops`` does, and not the split, which no
+  decision uses.
+- A line's op count is chosen by a second rule right after the edge that takes the line. As a parameter of the cycle rule it
+  made eight times as many rule instances, and the deep run took 900 s for 1,916,853 states. The states between the take and
+  the choice are counted in the results.
 - The fill compares in the cycle after its read and writes in that cycle when it may, so a line takes two tag cycles as the
   plan intends.
 - The victim is an invalid way, or else the way not used last. A fill sets the replacement state at its compare.
 - The model applies a flush at the edge that samples it. The plan registers the flush and clears the valid bits at edge 1,
   with the same outcome, because no lookup of the new stream compares before cycle 1 and a write at edge 0 is cleared.
-- Under the BIST hold a redirect starts no lookup and misses. ``cache_idle`` means that cycles 2 and 3 are empty and the
-  fill engine is idle.
+- Under the BIST hold a redirect starts no lookup and misses. ``cache_idle`` means that cycles 2 and 3 are empty, no line is
+  dropped or waits in the back register, and the fill engine is idle.
 - In the message model a stream starts only from a redirect, and after a miss the build path decodes to the end of the
   stream.
 

@@ -3,7 +3,8 @@ MODEL_DIR := build/murphi
 MODEL_SOURCE := murphi
 MODEL_CASES := tests/cases/murphi
 MODELS := messages pipeline
-MODEL_RUNS := $(MODELS) pipeline_deep
+MODEL_SIZED := pipeline_deep pipeline_stream
+MODEL_RUNS := $(MODELS) $(MODEL_SIZED)
 RUMUR := rumur
 RUMUR_FLAGS := --threads 2 --deadlock-detection off
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -29,16 +30,26 @@ MODEL_FAULTS := \
 	pipeline_flush_keeps_fill:data \
 	pipeline_line_after_flush:data \
 	pipeline_privilege:data \
-	pipeline_port_from_flop:ownership
+	pipeline_port_from_flop:ownership \
+	pipeline_accept_without_drop:order \
+	pipeline_drop_without_reread:order \
+	pipeline_fill_ignores_drop:ownership \
+	pipeline_bist_ignores_drop:ownership \
+	pipeline_queue_before_back:order
 
 MODEL_FAULT_NAMES := $(foreach fault,$(MODEL_FAULTS),$(firstword $(subst :, ,$(fault))))
 
-# The deep run is the pipeline model with four ways and a stream of four
-# lines, which is the least that fills every stage of the hit path at once.
-MODEL_DEEP_SIZES := WAYS:4 LINES:4 PRIVILEGES:1 REDIRECTS:2 BIST_REQUESTS:1
+# The sized runs are the pipeline model with other sizes. The deep run has
+# four ways and a stream of four lines, which is the least that fills every
+# stage of the hit path at once, and the least in which a dropped line has
+# another behind it. The stream run has five, the least in which a line waits
+# in the back register while cycle 2 holds the next, with one redirect and no
+# BIST request, which keeps it inside the time-out.
+MODEL_SIZES_pipeline_deep := WAYS:4 LINES:4 PRIVILEGES:1 REDIRECTS:2 BIST_REQUESTS:1
+MODEL_SIZES_pipeline_stream := WAYS:5 LINES:5 PRIVILEGES:1 REDIRECTS:1 BIST_REQUESTS:0
 
 .PHONY: model model-faults
-.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/cases/%.m $(MODEL_DIR)/cases/%.c $(MODEL_DIR)/pipeline_deep.m
+.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/cases/%.m $(MODEL_DIR)/cases/%.c $(addprefix $(MODEL_DIR)/,$(addsuffix .m,$(MODEL_SIZED)))
 
 # BUILD
 $(MODEL_DIR)/%.c: $(MODEL_SOURCE)/%.m
@@ -55,10 +66,10 @@ $(MODEL_DIR)/cases/%.m: $(MODEL_CASES)/%.patch $(addprefix $(MODEL_SOURCE)/,$(ad
 $(MODEL_DIR)/cases/%.c: $(MODEL_DIR)/cases/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-$(MODEL_DIR)/pipeline_deep.m: $(MODEL_SOURCE)/pipeline.m
+$(addprefix $(MODEL_DIR)/,$(addsuffix .m,$(MODEL_SIZED))): $(MODEL_DIR)/%.m: $(MODEL_SOURCE)/pipeline.m
 	mkdir -p $(MODEL_DIR)
 	cp $< $@.new
-	for size in $(MODEL_DEEP_SIZES); do \
+	for size in $(MODEL_SIZES_$*); do \
 	  name=$${size%%:*}; \
 	  value=$${size##*:}; \
 	  grep -q "^  $$name: [0-9]*;" $@.new || { echo "no size $$name in $<"; exit 1; }; \
@@ -66,7 +77,7 @@ $(MODEL_DIR)/pipeline_deep.m: $(MODEL_SOURCE)/pipeline.m
 	done
 	mv $@.new $@
 
-$(MODEL_DIR)/pipeline_deep.c: $(MODEL_DIR)/pipeline_deep.m
+$(addprefix $(MODEL_DIR)/,$(addsuffix .c,$(MODEL_SIZED))): $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c

@@ -10,6 +10,9 @@ const
   KEYS: LINES * PRIVILEGES * ASIDS;  -- start, privilege and ASID
   REDIRECTS: 3;
   BIST_REQUESTS: 1;
+  QUEUE_DEPTH: 8;
+  LINE_OPS: 8;
+  BUNDLE_OPS: 6;
 
 type
   Way: 0..WAYS-1;
@@ -17,6 +20,8 @@ type
   Privilege: enum { USER, SUPERVISOR };
   Start: 0..LINES-1;
   KeyIndex: 0..KEYS;  -- KEYS stands for no key
+  OpCount: 1..LINE_OPS;
+  HeldOps: 0..QUEUE_DEPTH + LINE_OPS;
 
   Key: record
     start: Start;
@@ -42,9 +47,9 @@ type
     way: Way;
   end;
 
-  LineRegister: record
-    valid: boolean;
-    line: Line;
+  Address: record
+    key: Key;
+    way: Way;
   end;
 
   FillState: enum { FILL_IDLE, FILL_WAITING, FILL_READING, FILL_MERGED };
@@ -71,10 +76,21 @@ var
   compare: Lookup;
   access: Hit;
   transfer: Hit;
-  line_register: LineRegister;
+  dropped: boolean;
+  previous: Address;
+  back: Hit;
 
-  -- RENAME
+  -- LINE REGISTER AND QUEUE
+  -- The ops are counted, not named. held is the line register's held_ops, the
+  -- ops in the line register and the queue together, which is all that the
+  -- accept and the bundle depend on.
+  held: HeldOps;
+  counting: boolean;
+  output_valid: boolean;
+
+  -- CHECKER
   expected: Lookup;
+  missed: Lookup;
 
   -- BIST
   bist: BistState;
@@ -127,6 +143,14 @@ begin
   return 0;
 end;
 
+function min(a: HeldOps; b: HeldOps): HeldOps;
+begin
+  if a < b then
+    return a;
+  end;
+  return b;
+end;
+
 function other_way(w: Way): Way;
 begin
   return WAYS - 1 - w;
@@ -158,6 +182,13 @@ begin
   undefine stage.way;
 end;
 
+procedure clear_drop();
+begin
+  dropped := false;
+  undefine previous;
+  clear_hit(back);
+end;
+
 procedure clear_valid();
 begin
   for w: Way do
@@ -181,9 +212,12 @@ begin
   clear_lookup(compare);
   clear_hit(access);
   clear_hit(transfer);
-  line_register.valid := false;
-  undefine line_register.line;
+  clear_drop();
+  held := 0;
+  counting := false;
+  output_valid := false;
   clear_lookup(expected);
+  clear_lookup(missed);
   bist := BIST_OFF;
   bist_request := false;
   redirects_left := REDIRECTS;
@@ -199,10 +233,11 @@ end;
 
 ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; request: boolean do
   rule "cycle"
-    (redirect = KEYS | redirects_left > 0)
+    !counting
+    & (redirect = KEYS | redirects_left > 0)
     & (redirect < KEYS | !flush)
     & (offer = KEYS | fill_state != FILL_WAITING & bist = BIST_OFF)
-    & (!ready | line_register.valid)
+    & (!ready | output_valid)
     & (request = bist_request
        | (request & bist = BIST_OFF & requests_left > 0)
        | (!request & bist = BIST_DONE))
@@ -210,10 +245,15 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
   var
     hits: 0..WAYS;
     hit_way: Way;
-    drains: boolean;
-    transfer_moves: boolean;
-    transfer_rereads: boolean;
+    load: boolean;
+    bundle: HeldOps;
+    accepts: boolean;
+    takes: boolean;
+    drops: boolean;
+    advance: boolean;
+    back_reads: boolean;
     access_reads: boolean;
+    transfer_rereads: boolean;
     access_free: boolean;
     compare_accepts: boolean;
     compare_holds: boolean;
@@ -225,11 +265,14 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     bist_drive: boolean;
     line_ready: boolean;
     tag_owners: 0..4;
-    data_owners: 0..4;
+    data_owners: 0..6;
     cache_idle: boolean;
     match: boolean;
     victim: Way;
     loaded: Line;
+    remaining: HeldOps;
+    queue_count: HeldOps;
+    line_count: HeldOps;
     read_word: Word;
     merged_word: Word;
     write_word: Word;
@@ -249,12 +292,28 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     assert hits <= 1 "data: two ways hold one line";
 
     -- CYCLE 3 AND LINE REGISTER
-    -- A full line register may or may not drain at the edge, so the line in
-    -- cycle 3 reads its way again, and cycle 2 waits a cycle.
-    drains := line_register.valid & ready;
-    transfer_moves := transfer.valid & (!line_register.valid | drains);
-    transfer_rereads := transfer.valid & line_register.valid;
-    access_reads := access.valid & !transfer_rereads;
+    -- read_accept steers the op-slot address, so it comes from registers and
+    -- assumes that a bundle leaves at the edge. Without stream breaks the
+    -- bundle is min(6, held), so a line fits when held is at most the depth
+    -- plus six. The output register loads unless it is full and rename
+    -- stalls, and a line that fits only with the bundle gone is then dropped.
+    load := !output_valid | ready;
+    bundle := 0;
+    if load then
+      bundle := min(held, BUNDLE_OPS);
+    end;
+    accepts := transfer.valid & !dropped & held <= QUEUE_DEPTH + BUNDLE_OPS;
+    takes := accepts & (load | held <= QUEUE_DEPTH);
+    drops := accepts & !takes;
+
+    -- DATA READ
+    -- The cycle after a drop reads the dropped line again from the previous
+    -- register. Otherwise a line that was not accepted reads its way again,
+    -- and an advance reads the back register before cycle 2.
+    advance := !dropped & (!transfer.valid | accepts);
+    transfer_rereads := transfer.valid & !dropped & !accepts;
+    back_reads := advance & back.valid;
+    access_reads := advance & !back.valid & access.valid;
     access_free := !access.valid | access_reads;
     compare_accepts := compare.valid & hits = 1 & access_free;
     compare_holds := compare.valid & hits = 1 & !access_free;
@@ -296,8 +355,9 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     -- FILL ENGINE PORTS
     -- A fill writes in its compare cycle when it may, or else from the fill
     -- write register. The write also waits for a hit in cycle 1, since that
-    -- hit is accepted at the same edge and reads its way one edge later.
-    hit_path_busy := compare.valid | access.valid | transfer.valid;
+    -- hit is accepted at the same edge and reads its way one edge later, and
+    -- for a dropped or backed-up line, which is read again later.
+    hit_path_busy := compare.valid | access.valid | transfer.valid | dropped | back.valid;
     fill_read_drive := fill_state = FILL_WAITING & !lookup_drive;
     fill_write_drive := (fill_state = FILL_MERGED | fill_state = FILL_READING & !match)
                         & !lookup_drive & !hit_path_busy;
@@ -317,44 +377,71 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     tag_owners := one(lookup_drive) + one(fill_read_drive) + one(fill_write_drive) + one(bist_drive);
     assert tag_owners <= 1 "ownership: two owners of the tag macro port";
 
-    data_owners := one(access_reads) + one(transfer_rereads) + one(fill_write_drive) + one(bist_drive);
+    data_owners := one(access_reads) + one(back_reads) + one(transfer_rereads) + one(dropped)
+                   + one(fill_write_drive) + one(bist_drive);
     assert data_owners <= 1 "ownership: two owners of the data macro port";
 
-    cache_idle := !access.valid & !transfer.valid & fill_state = FILL_IDLE;
+    assert !fill_write_drive | !(access.valid | transfer.valid | dropped | back.valid)
+      "ownership: the fill writes while an accepted hit waits to read its line";
 
-    -- EDGE: RENAME
-    if drains then
-      if !expected.valid then
-        error "order: a line after the end of the stream";
-      end;
-      assert same_key(line_register.line.key, expected.key) "order: lines out of order, repeated or missing";
-      if ends_stream(expected.key) then
-        clear_lookup(expected);
-      else
-        expected.key := next_key(expected.key);
-      end;
-      line_register.valid := false;
-      undefine line_register.line;
-    end;
+    cache_idle := !access.valid & !transfer.valid & !dropped & !back.valid & fill_state = FILL_IDLE;
 
-    -- EDGE: LINE REGISTER
-    if transfer_moves then
+    -- REACH
+    -- Rumur fails a cover that is never met. A line is dropped only behind
+    -- two others of its stream, has one behind it only in a stream of four,
+    -- and has two only in a stream of five. A redirect meets a drop only
+    -- after the one that started the stream. Runs too small for a cover, or
+    -- without a BIST request, meet it by their size alone.
+    cover LINES < 3 | drops "a line is dropped";
+    cover LINES < 4 | dropped & transfer.valid "a line waits in the back register";
+    cover LINES < 5 | back.valid & access.valid "cycle 2 waits behind the back register";
+    cover LINES < 3 | REDIRECTS < 2 | drops & redirect < KEYS "a redirect at the edge of a drop";
+    cover LINES < 3 | REDIRECTS < 2 | dropped & redirect < KEYS "a redirect in the cycle after a drop";
+    cover LINES < 3 | BIST_REQUESTS < 1 | (dropped | back.valid) & bist = BIST_HOLD "BIST waits for a dropped line";
+    cover LINES < 3 | (dropped | back.valid) & (fill_state = FILL_MERGED | fill_state = FILL_READING & !match)
+      "a fill waits for a dropped line";
+    cover LINES < 3 | takes & !load "the line register takes a line while rename stalls";
+
+    -- EDGE: LINE REGISTER AND QUEUE
+    -- The queue takes what the bundle leaves, up to its depth, and the line
+    -- register keeps the rest. A line taken replaces what the register keeps.
+    remaining := held - bundle;
+    queue_count := min(remaining, QUEUE_DEPTH);
+    line_count := remaining - queue_count;
+    if takes then
       loaded := data_out;
       if isundefined(loaded.key.start) then
         error "data: a hit loads a line that no macro read";
       end;
       assert same_key(loaded.key, transfer.key) "data: a hit returns another line's ops";
       assert !loaded.stale "data: a hit returns ops decoded before a flush";
-      line_register.valid := true;
-      line_register.line := loaded;
+      assert line_count = 0 "order: the line register takes a line over ops the queue has no room for";
+      if !expected.valid then
+        error "order: a line after the end of the stream";
+      end;
+      assert same_key(loaded.key, expected.key) "order: lines out of order, repeated or missing";
+      if ends_stream(expected.key) then
+        clear_lookup(expected);
+      else
+        expected.key := next_key(expected.key);
+      end;
+      counting := true;
+    end;
+    held := queue_count + line_count;
+    if load then
+      output_valid := bundle > 0;
     end;
 
     -- EDGE: MACROS
     read_word := tag;
     if access_reads then
       read_line := data[access.way];
+    elsif back_reads then
+      read_line := data[back.way];
     elsif transfer_rereads then
       read_line := data[transfer.way];
+    elsif dropped then
+      read_line := data[previous.way];
     else
       undefine read_line;
     end;
@@ -375,10 +462,29 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     data_out := read_line;
 
     -- EDGE: HIT PATH
-    if access_reads then
-      transfer := access;
-    elsif transfer_moves then
-      clear_hit(transfer);
+    -- The line on the bank mux in the cycle after a drop was read after the
+    -- dropped line, so it waits in the back register.
+    if dropped then
+      back := transfer;
+      transfer.valid := true;
+      transfer.key := previous.key;
+      transfer.way := previous.way;
+      dropped := false;
+      undefine previous;
+    elsif advance then
+      if drops then
+        dropped := true;
+        previous.key := transfer.key;
+        previous.way := transfer.way;
+      end;
+      if back_reads then
+        transfer := back;
+        clear_hit(back);
+      elsif access_reads then
+        transfer := access;
+      else
+        clear_hit(transfer);
+      end;
     end;
     if compare_accepts then
       access.valid := true;
@@ -387,6 +493,9 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
       recent := hit_way;
     elsif access_reads then
       clear_hit(access);
+    end;
+    if compare.valid & hits = 0 then
+      missed := compare;
     end;
     if lookup_drive then
       compare.valid := true;
@@ -458,15 +567,21 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     if redirect < KEYS then
       redirects_left := redirects_left - 1;
       clear_lookup(start);
+      clear_lookup(missed);
       if bist = BIST_OFF then
         start.valid := true;
         start.key := key_of(redirect);
+      else
+        missed.valid := true;
+        missed.key := key_of(redirect);
       end;
       clear_lookup(compare);
       clear_hit(access);
       clear_hit(transfer);
-      line_register.valid := false;
-      undefine line_register.line;
+      clear_drop();
+      held := 0;
+      counting := false;
+      output_valid := false;
       expected.valid := true;
       expected.key := key_of(redirect);
 
@@ -492,13 +607,35 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
   end;
 end;
 
+-- LINE LENGTH
+-- No decision before the edge that takes a line depends on its op count, so
+-- the count is chosen after that edge by a rule of its own, which keeps the
+-- cycle rule's instances few.
+
+ruleset ops: OpCount do
+  rule "line length"
+    counting
+  ==>
+  begin
+    held := held + ops;
+    counting := false;
+  end;
+end;
+
 -- PROPERTIES
 
 invariant "ownership: BIST owns the macros while a hit waits"
-  bist = BIST_RUN -> (!access.valid & !transfer.valid);
+  bist = BIST_RUN -> (!access.valid & !transfer.valid & !dropped & !back.valid);
+
+-- A stream that the hit path has let go of has missed at the line that the
+-- line register expects next, so no line of it was lost on the way.
+invariant "order: the hit path loses a line of the stream"
+  (expected.valid & !start.valid & !compare.valid & !access.valid & !transfer.valid
+   & !dropped & !back.valid)
+  -> (missed.valid & same_key(missed.key, expected.key));
 
 -- Redirects and the BIST request are bounded, so a stuck state is also
 -- reached with none left.
 liveness "deadlock: the hit path, the fill and BIST finish"
-  !start.valid & !compare.valid & !access.valid & !transfer.valid
-  & !line_register.valid & fill_state = FILL_IDLE & bist = BIST_OFF;
+  !start.valid & !compare.valid & !access.valid & !transfer.valid & !dropped & !back.valid
+  & held = 0 & !output_valid & fill_state = FILL_IDLE & bist = BIST_OFF;
