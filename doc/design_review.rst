@@ -142,7 +142,8 @@ working cases through the new hit read and accept of the plan alone, without the
      - serious
      - The registered redirect clears the hit queue, read stage, dropped flag, back register, line register and queue at
        the next edge, over any load at that edge.
-     - STALL, redirect and flush passes; ``test=redirects`` seeds 1 to 30 at depths 8 and 16 (``make check-depths-seeds``)
+     - STALL, redirect and flush passes; ``test=redirects`` seeds 1 to 30 at depths 8 and 16 (``make check-depths-seeds``).
+       ``murphi/pipeline.m`` clears at the edge that samples the redirect, one edge early, so it does not cover this.
    * - DR-19
      - The previous register loads from the last entry popped from the hit queue or the back register. In a stall of three
        cycles it then holds the line read after the dropped one, so one line is lost and the next is sent twice.
@@ -156,7 +157,8 @@ working cases through the new hit read and accept of the plan alone, without the
        those ops.
      - serious
      - The build path offers a group only when no hit is pending and no lookup is held.
-     - STALL, miss after a stall; ``murphi/pipeline.m`` order check
+     - STALL, miss after a stall; ``murphi/pipeline.m`` checks that no hit is pending when the stream misses, but does not
+       model build groups
    * - DR-21
      - A room rule for lookups that counts on a pop every cycle overflows the three-entry hit queue once a drop stops the
        pops for two cycles.

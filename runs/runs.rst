@@ -249,3 +249,13 @@ area without macros.
      - not routed
      - none
      - D2, early accept at queue depth 8
+   * - E1
+     - 61202b9
+     - scan stage, old string and new tree
+     - none
+     - none
+     - none
+     - not routed
+     - not routed
+     - none
+     - no record; the Flow note, Scan enable tree, gives its figures
