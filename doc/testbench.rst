@@ -454,6 +454,109 @@ bad design that they alone catch.
   sweeps. Two change the compare step of the fill engine and the window drop of the fetch register, which the sweeps
   reach because they start streams in the middle of blocks. We did not trace the third to its source line.
 
+Design review faults
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off faults check puts the naive design of each serious finding of the design review back into a copy of the
+project and requires that one bench run, which passes on the clean RTL, fails on it. Each entry of the sign-off
+configuration names a patch to the RTL and that run. The patches are in ``tests/cases/faults/``, and DR-4 reuses
+``fill_order_stale_merge.patch`` from the bad designs above. A failed RTL assertion counts as a failed run, as it
+does in the bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 50
+
+   * - finding
+     - patch
+     - run
+     - how it fails
+   * - DR-1
+     - ``stream_window_released.patch``: the fetch register frees every window while a stream hits, without the
+       compare against the stream's block
+     - ``backpressure``
+     - cycle 5,229 in the stream over a missing line, 7 lines in, "56 of 96 ops after 1500 cycles". The window of
+       the missing line was freed before the stream reached it, so the block hangs there
+   * - DR-2
+     - ``line_end_probe.patch``: build mode looks up the next line's start at each line end, and a hit restarts the
+       build path and switches to stream mode
+     - ``redirects``
+     - cycle 616 in the cached region with a gap, "slot 0 at 0000380680". The build path had sent the ops of the
+       line at 0x380660 before the probe of that line hit, and the cached line sends them again
+   * - DR-3
+     - ``fill_without_duplicate_check.patch``: the fill writes its victim way without comparing the line with the
+       ways of its set
+     - ``fill_order``
+     - about cycle 1,670, on the one-hot hit assertion of the tag lookup, at the lookup of a line built twice
+   * - DR-4
+     - ``fill_order_stale_merge.patch``: a fill that waits for the tag port writes a word merged from the last
+       read of the tag macros instead of its own
+     - ``fill_order``
+     - cycle 711, "older line in the same set after two fills: redirect to 0000300000 missed (latency 11)"
+   * - DR-5
+     - ``bist_reset_reruns.patch``: out of core reset the BIST controller runs the March again for a request that
+       it finds high
+     - ``core_reset``
+     - cycle 11,172, "STATUS 05 after a core reset with bist_start high, expected done and aborted"
+   * - DR-6
+     - none
+     -
+     - a timing fault, see below
+   * - DR-7
+     - none
+     -
+     - a timing fault, see below
+   * - DR-12
+     - ``privilege_ignored.patch``: lookups and fills compare start PC and ASID only, and a line that ends in a
+       fetch-fault op is filled
+     - ``privilege``
+     - cycle 78, "slot 0 at 0000400000". The supervisor's redirect to 0x400000 hits the line filled from the user's
+       faulting fetch and receives the fetch-fault op
+   * - DR-13
+     - ``fill_ignores_waiting_hit.patch``: a fill writes as soon as the tag port is free, whatever hit is pending
+     - ``fill_order``
+     - about cycle 665, on the line cache's assertion that no op-slot write goes while a hit is pending, in the
+       stream between the fills of two lines in one block
+   * - DR-14
+     - ``bist_without_drain.patch``: the BIST controller gives the macro pins to the collars one cycle after the
+       request, without waiting for ``cache_idle``
+     - ``bist_traffic``
+     - cycle 378, "slot 0 at 00003002a0", in the BIST started during a stream, where a line read under the collars
+       reaches rename
+
+Each patch was first run against the whole bench (``signoff run --only lock,design,bench``), and every cycle in
+the table is the same there.
+
+- DR-1. The fix has two halves, and this patch plants the fetch register's. The other half, a stream started by a
+  probe in build mode, is in the DR-2 patch, which fails the cached region with a gap in ``redirects``. With this
+  patch ``redirects`` passes, although the design review names it for DR-1. There the gap is the third line, which
+  the stream looks up before the instruction cache has sent that window. The first six gaps of ``backpressure``
+  pass as well. ``bist_traffic`` (cycle 12,497) and ``decode_random`` (cycle 6,269) fail where the next bundle
+  starts past the expected PC, so ops were lost.
+- DR-2. This patch also plants the build-mode probe with which DR-1 begins. It fails seven of the twelve runs,
+  each first on a wrong op.
+- DR-3. ``fill_order`` catches this only by the assertion. Without it, as the mutation check simulates the RTL,
+  ``fill_order`` passes. A display of the hit vector in a scratch copy showed six double hits in the run, all on
+  ways 0 and 4. The encoder then gives way 4, which holds the same line, so the scoreboard of ``fill_order`` does
+  not see this fault. ``mixed_code``, ``redirects``, ``ring_reset`` and ``decode_random`` still fail with a wrong
+  op, ``decode_random`` first at cycle 1,445 after ways 1 and 2 hit and way 3 was read.
+- DR-4. The patch plants the stale word. The order of the finding, a second fill that reads the set before the
+  first has written, needs a second set of fill registers and is not planted.
+- DR-5. The patch plants the core's half of the finding. The ring node's copy of the results at the rising edge of
+  the synchronized done is not planted.
+- DR-13. Without the assertion ``fill_order`` fails at cycle 690 with a wrong op at 0x380010, and seven other runs
+  fail as well.
+- DR-6 and DR-7 have no entry. Both faults are in timing. An adder for the next index gives the same index as the
+  candidate select, and a ``fetch_ready`` formed from ``fetch_va`` in the same cycle breaks only the rule that it
+  comes from flops. The bench samples every port at the clock edge, so no run can tell either naive design from
+  the planned one. The design review leaves both to the placed timing report of the flow. An entry would need the
+  flow to placement and the timing checks in each copy, which we have not set up.
+
+The faults check builds the bench once on the clean copy and once for each of the eight patches, and runs the named
+run in each. With ``-j 4`` on the shared machine it took 620 s, 28 minutes of CPU time, and passed 8 of 8 items
+(``signoff run --only lock,design,faults`` in a clone of commit a39a94a with these entries). That is what it adds to
+a sign-off run at that setting, about five times the bench check.
+
 Coverage
 ~~~~~~~~
 

@@ -74,3 +74,46 @@ reason = "held by the BIST controller while bist_done is high, and copied by the
 module = "uoc_bist_controller"
 text = ["default: begin"]
 reason = "the state register holds only the six codes of state_type, since reset and every transition load one of them, so no input reaches the default item of the state case"
+
+# FAULTS
+# Each naive design of a serious design review finding, put back by a patch of the RTL and caught by one bench
+# run. DR-6 and DR-7 are timing faults that no bench run can see, so they have no entry.
+# DR-1 windows freed ahead of the stream
+[[fault]]
+patch = "tests/cases/faults/stream_window_released.patch"
+fails = "bench:run/test=backpressure"
+
+# DR-2 line-end probe in build mode
+[[fault]]
+patch = "tests/cases/faults/line_end_probe.patch"
+fails = "bench:run/test=redirects"
+
+# DR-3 fill without a duplicate check
+[[fault]]
+patch = "tests/cases/faults/fill_without_duplicate_check.patch"
+fails = "bench:run/test=fill_order"
+
+# DR-4 stale tag word
+[[fault]]
+patch = "tests/cases/bench/fill_order_stale_merge.patch"
+fails = "bench:run/test=fill_order"
+
+# DR-5 BIST run again after core reset
+[[fault]]
+patch = "tests/cases/faults/bist_reset_reruns.patch"
+fails = "bench:run/test=core_reset"
+
+# DR-12 privilege ignored
+[[fault]]
+patch = "tests/cases/faults/privilege_ignored.patch"
+fails = "bench:run/test=privilege"
+
+# DR-13 fill under a waiting hit
+[[fault]]
+patch = "tests/cases/faults/fill_ignores_waiting_hit.patch"
+fails = "bench:run/test=fill_order"
+
+# DR-14 BIST without draining hits
+[[fault]]
+patch = "tests/cases/faults/bist_without_drain.patch"
+fails = "bench:run/test=bist_traffic"
