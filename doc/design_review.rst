@@ -22,7 +22,7 @@ working cases through the new hit read and accept of the plan alone, without the
      - Stream mode starts only from a redirect whose lookup hits. The fetch register holds the window that the stream has not
        passed, so a stream miss always finds its window.
      - ``test=redirects`` (a cached region whose third line is not cached, every op once and in order),
-       ``murphi/pipeline.m``
+       ``test=backpressure`` (a stream over a missing line, which catches the planted fault), ``murphi/pipeline.m``
    * - DR-2
      - In the same probe window, ops after the line end reach rename before the hit is known, and the cached line then sends
        them again.
