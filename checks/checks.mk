@@ -23,7 +23,7 @@ CHECKS_MACRO_MODELS := tb/uoc_fault_pkg.sv model/macros/fakeram_256x64.sv model/
 CHECKS_CELLS := $(foreach flavour,L R SL,$(CHECKS_BUILD)/cells/asap7_$(flavour).v)
 
 .PHONY: check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
-	check-depths check-depths-seeds checks check-cases-checks
+	check-depths check-depths-seeds check-handoff-sequence checks check-cases-checks
 
 # A check passes only when its tool exited 0 and the last verdict line in its log says PASS.
 # $(1) check, $(2) log.
@@ -122,20 +122,24 @@ check-reset-state: $(CHECKS_CELLS)
 # generated functions and compiles at -O1. It takes about 20 minutes and the run about 10.
 CHECKS_BIST_LIMIT := 8000
 
+# The bench of design.json with the ring monitor bound into it, built around the design files $(1) in the
+# folder $(2). The monitor lists every ring packet in the run's log for the hand-off sequence check.
+define checks_bench_build
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+		--output-split-cfuncs 5000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+		-j $(CHECKS_JOBS) --top-module $$($(CHECKS_DESIGN) 'design["bench"]["top"]') --Mdir $(2)/obj -o march \
+		$$($(CHECKS_DESIGN) '" ".join(design["bench"]["files"])') $(filter-out tb/uoc_fault_pkg.sv,$(CHECKS_MACRO_MODELS)) \
+		checks/uoc_ring_monitor.sv $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; echo "build failed"; exit 1; }
+endef
+
 check-march: $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS_WORK)/march
 	log=$(CHECKS_WORK)/march/run.log
-	top=$$($(CHECKS_DESIGN) 'design["bench"]["top"]')
-	files=$$($(CHECKS_DESIGN) '" ".join(design["bench"]["files"])')
 	period=$$($(CHECKS_DESIGN) 'design["clocks"][0]["period_ns"]')
 	start=$$(date +%s)
 	rm -f $(CHECKS_WORK)/march/obj/march
 	(
-		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
-			--output-split-cfuncs 5000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-			-j $(CHECKS_JOBS) --top-module $$top --Mdir $(CHECKS_WORK)/march/obj -o march \
-			$$files $(filter-out tb/uoc_fault_pkg.sv,$(CHECKS_MACRO_MODELS)) $(CHECKS_NETLIST) $(CHECKS_CELLS) \
-			> $(CHECKS_WORK)/march/build.log 2>&1 || { tail -n 20 $(CHECKS_WORK)/march/build.log; echo "build failed"; exit 1; }
+		$(call checks_bench_build,$(CHECKS_NETLIST) $(CHECKS_CELLS),$(CHECKS_WORK)/march)
 		echo "built in $$(( $$(date +%s) - start )) s"
 		prlimit --stack=1000000000 $(CHECKS_WORK)/march/obj/march +test=bist +period_ns=$$period
 	) > $$log 2>&1
@@ -338,15 +342,60 @@ check-depths-seeds:
 	grep -E "^(depth|  |built in)" $$log
 	$(call checks_verdict,check-depths-seeds,$$log)
 
+# HAND-OFF SEQUENCE
+# The packet list of the BIST sequence in the hand-off note must be what the bench sends in its +test=bist
+# run and what the block answers. By default the bench is built on the RTL and run here. CHECKS_HANDOFF_LOG
+# names the log of a check-march run instead, so the netlist's run is judged without a second simulation.
+CHECKS_HANDOFF_DOCUMENT ?= doc/handoff.rst
+CHECKS_HANDOFF_LOG ?=
+CHECKS_HANDOFF_BUILD ?= $(CHECKS_BUILD)/handoff
+CHECKS_HANDOFF_SECONDS := 300
+
+$(CHECKS_HANDOFF_BUILD)/obj/march: design.json $(CHECKS_MACRO_MODELS) checks/uoc_ring_monitor.sv \
+		$(wildcard rtl/*.sv tb/*.sv model/*.sv)
+	@mkdir -p $(CHECKS_HANDOFF_BUILD)
+	rm -f $@
+	$(call checks_bench_build,$$($(CHECKS_DESIGN) '" ".join(design["files"])'),$(CHECKS_HANDOFF_BUILD))
+
+check-handoff-sequence:
+	@mkdir -p $(CHECKS_WORK)/handoff
+	log=$(CHECKS_WORK)/handoff/check.log
+	period=$$($(CHECKS_DESIGN) 'design["clocks"][0]["period_ns"]')
+	start=$$(date +%s)
+	(
+		if [ -n "$(CHECKS_HANDOFF_LOG)" ]; then
+			run=$(CHECKS_HANDOFF_LOG)
+			source="the check-march log"
+		else
+			run=$(CHECKS_WORK)/handoff/run.log
+			source="the RTL bench"
+			rm -f $$run
+			$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(CHECKS_HANDOFF_BUILD)/obj/march || {
+				echo "check-handoff-sequence: FAIL cannot run, the RTL bench did not build in $(CHECKS_HANDOFF_BUILD)"
+				exit 1
+			}
+			echo "built in $$(( $$(date +%s) - start )) s"
+			timeout $(CHECKS_HANDOFF_SECONDS) prlimit --stack=1000000000 $(CHECKS_HANDOFF_BUILD)/obj/march \
+				+test=bist +period_ns=$$period > $$run 2>&1
+			bench=$$?
+		fi
+		python3 checks/handoff_sequence.py $(CHECKS_HANDOFF_DOCUMENT) $$run --source "$$source" $${bench:+--exit $$bench}
+	) > $$log 2>&1
+	status=$$?
+	grep -E "^(built in|run [0-9]+:)" $$log
+	$(call checks_verdict,check-handoff-sequence,$$log)
+
 # ALL CHECKS
-# Every check runs, and the target fails if any of them did.
+# Every check runs, and the target fails if any of them did. The hand-off sequence is judged on the log
+# of check-march, so on the netlist under check.
 CHECKS_ALL := check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
-	check-depths
+	check-depths check-handoff-sequence
 
 checks:
 	@failed=0
 	for check in $(CHECKS_ALL); do
-		$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed=$$((failed + 1))
+		$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check CHECKS_HANDOFF_LOG=$(CHECKS_WORK)/march/run.log \
+			|| failed=$$((failed + 1))
 	done
 	echo "checks: $$failed of $(words $(CHECKS_ALL)) missed"
 	[ $$failed -eq 0 ]

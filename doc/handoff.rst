@@ -5,7 +5,8 @@ The block is one hardened level of 304.56 x 153.36 um in ASAP7. Its signal pins 
 M5 at the north and south edges, its supply pins are the M9 straps of its grid, and every third M7 track across it is kept
 free for the core's buses. It has two clocks, ``clk`` at 1066.67 ps and ``ring_clk`` at 5000 ps.
 
-The chip reads the block through the views below, which ``make views`` writes to ``build/views``.
+The chip reads the block through the views below, which ``make views`` writes to ``build/views``. The ring registers
+and the BIST sequence over the ring follow them.
 
 Views
 -----
@@ -411,6 +412,420 @@ that the outside takes. The block keeps the period less the budget and the 32 ps
 - ``rst_n`` and ``ring_rst_n`` are bounded to one period of their clock with no hold check. So are the crossings between
   ``clk`` and ``ring_clk``, which pass synchronizers.
 
+Ring registers
+--------------
+
+Each instance has one node on the configuration ring, ``uoc_ring_node``, clocked by ``ring_clk``. Its six registers are
+8 bits wide at addresses 0x00 to 0x05. The tables below come from the RTL and from the interface note (Interface of
+libreville-uoc, sections Packet format, Register map and Resets), and the last part of this section lists where the two
+differ.
+
+Register map
+~~~~~~~~~~~~
+
+The reset value is the one after a ring reset. A core reset changes no ring register directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 7 7 22 20 18
+
+   * - address
+     - register
+     - bits
+     - width
+     - field
+     - access
+     - reset
+   * - 0x00
+     - ``ID``
+     - 7:0
+     - 8
+     - node identifier
+     - read-only, constant
+     - 0x55
+   * - 0x01
+     - ``CONTROL``
+     - 0
+     - 1
+     - ``cache_enable``
+     - read-write
+     - 1
+   * - 0x01
+     - ``CONTROL``
+     - 1
+     - 1
+     - ``bist_start``
+     - read-write, a level
+     - 0
+   * - 0x01
+     - ``CONTROL``
+     - 7:2
+     - 6
+     - unused
+     - reads 0, write ignored
+     - 0
+   * - 0x02
+     - ``STATUS``
+     - 0
+     - 1
+     - ``bist_done``
+     - read-only
+     - 0
+   * - 0x02
+     - ``STATUS``
+     - 1
+     - 1
+     - ``bist_aborted``, copied at done
+     - read-only
+     - 0
+   * - 0x02
+     - ``STATUS``
+     - 2
+     - 1
+     - ``bist_fail``, OR of the 18 copied fail bits
+     - read-only
+     - 0
+   * - 0x02
+     - ``STATUS``
+     - 7:3
+     - 5
+     - unused
+     - reads 0
+     - 0
+   * - 0x03
+     - ``FAIL_SLOT_LOW``
+     - 7:0
+     - 8
+     - fail bits of op-slot macros 0 to 7, copied at done
+     - read-only
+     - 0x00
+   * - 0x04
+     - ``FAIL_SLOT_HIGH``
+     - 7:0
+     - 8
+     - fail bits of op-slot macros 8 to 15, copied at done
+     - read-only
+     - 0x00
+   * - 0x05
+     - ``FAIL_TAG``
+     - 1:0
+     - 2
+     - fail bits of tag macros 0 and 1, copied at done
+     - read-only
+     - 0
+   * - 0x05
+     - ``FAIL_TAG``
+     - 7:2
+     - 6
+     - unused
+     - reads 0
+     - 0
+   * - 0x06 to 0xFF
+     - none
+     - 7:0
+     - 8
+     - unused
+     - reads 0, write ignored
+     - 0x00
+
+- No bit is write-one-to-clear or clears itself. ``bist_start`` is one side of a four-phase handshake with ``bist_done``,
+  so it stays set until the master writes it clear.
+- A write to ``CONTROL`` takes effect at the ``ring_clk`` edge that samples the packet's third byte. The core sees
+  ``bist_start`` through its two-flop synchronizer, and a change of ``cache_enable`` invalidates every cached line within
+  8 ``clk`` cycles.
+- ``STATUS.bist_done`` is the controller's done after a two-flop synchronizer, and reads 1 only once the synchronized done
+  has stayed high for three more ``ring_clk`` edges, 5 to 6 edges after the controller raises it.
+- ``bist_aborted``, ``bist_fail`` and the three fail registers read the node's copy of the controller's results. The copy is
+  taken at the first edge that sees the synchronized done high and is kept until the next such edge or a ring reset. It is
+  the result of the run only while ``bist_done`` reads 1. At other times it still holds the last run's bits, so
+  ``STATUS`` reads 0x04 during the run that follows a failing one.
+
+Packets
+~~~~~~~
+
+A request reaches the instance that its hop count names. Each node passes a request with a nonzero count on with the count
+one lower, so the first node after the master takes count 0. The count has 3 bits, enough for the eight instances and no
+more. The node answers in place, one ``ring_clk`` cycle after each byte arrives.
+
+- The first byte of a request is 0x40 + 8k for a write to instance k and 0x80 + 8k for a read. The response's first byte is
+  0xC0 whichever node answered, so the master matches responses to requests by their order, which the ring keeps.
+- A write's response repeats the written byte, not the register's value, also at a read-only or unused address. A master
+  that wants to confirm a write reads the register back.
+- A read's response carries the register's value at the edge that samples the third byte, whatever the master sent in it.
+
+Resets
+~~~~~~
+
+Each reset pin enters a ``uoc_reset_synchronizer``, whose two flops clear asynchronously. Every other flop of the domain
+takes the reset at its next clock edge, so each clock must run while its reset is low. The ring node leaves reset at the
+second ``ring_clk`` edge after ``ring_rst_n`` rises and serves a packet whose first byte it samples at the third edge or
+later. The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - register
+     - during and after a core reset (``rst_n``)
+     - during and after a ring reset (``ring_rst_n``)
+     - both resets
+   * - every packet
+     - served as usual. The node runs on ``ring_clk`` and does not see the core reset.
+     - none served. From the first ``ring_clk`` edge with the pin low the node drops every byte it receives and keeps
+       ``ring_out_valid`` low. A header that left before that edge stays sent as a packet of one or two bytes.
+     - as a ring reset
+   * - ``ID``
+     - reads 0x55. A write is ignored and answered.
+     - reads 0x55 again from the third edge after the release
+     - as a ring reset
+   * - ``CONTROL.cache_enable``
+     - kept, and read and written as usual. The core's synchronizer holds 1 in reset and takes the register's value after
+       the release.
+     - back to 1. The core sees 1 within three ``clk`` edges, so a cache that was disabled is enabled again.
+     - 1
+   * - ``CONTROL.bist_start``
+     - kept, and read and written as usual. If it reads 1 when the core leaves reset, the controller waits 16 cycles and
+       answers with done and ``bist_aborted`` without running, about 18 core cycles after ``rst_n`` rises.
+     - back to 0. A running March goes on to its end, and its done then lasts one core cycle.
+     - 0. The core leaves reset idle and gives no answer.
+   * - ``STATUS.bist_done``
+     - falls. The controller clears done at the first ``clk`` edge in reset, and the synchronizer passes the fall within
+       two ``ring_clk`` edges. It rises again only for the aborted answer.
+     - 0
+     - 0
+   * - ``STATUS.bist_aborted``, ``STATUS.bist_fail``, ``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH``, ``FAIL_TAG``
+     - keep the copy of the last done through the reset. The aborted answer replaces it with ``bist_aborted`` 1 and every
+       fail bit 0.
+     - 0. If a March was running, its one-cycle done may still reach the copy later, without ``bist_done`` reading 1.
+     - 0
+
+Where the interface note and the RTL differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables follow the RTL. In five places the interface note differs from it or leaves the behaviour open.
+
+- The note makes ``STATUS.bist_done`` the core's done after synchronization. The RTL adds three ``ring_clk`` edges of
+  confirmation before it reads 1, which the ring and BIST note (Ring node and BIST, section Results from the core)
+  explains.
+- The note calls the aborted and fail bits valid while ``bist_done`` reads 1 and is silent on other times. The RTL keeps the
+  last copy after done falls, and the bench's polls read ``STATUS`` 0x04 during every run after its first failing one.
+- The note says that a ring reset loses any packet in the node. The RTL drops the rest of the packet, but a header that
+  left before the reset stays sent, so the next node or the master sees a packet of one or two bytes.
+- The note says that a ring reset returns the registers to their reset values. It does, but a March that was running then
+  ends later with a done of one core cycle. About one time in five (1.07 ns of each 5 ns ``ring_clk`` period) the node
+  catches it and copies that run's results, so ``STATUS`` may read 0x04 and the fail registers nonzero with no request
+  made since the reset.
+- The note calls both resets asynchronous in assertion. Only the synchronizer flops are. The registers clear at the first
+  edge of their clock with the reset low, so a reset asserted while the clock is stopped takes effect at its first edge.
+
+BIST over the ring
+------------------
+
+Sequence
+~~~~~~~~
+
+One write of ``CONTROL`` starts March C- on all 18 macros of an instance at once. The sequence then follows the steps of
+the interface note (Interface of libreville-uoc, section BIST sequence), with step 0 added to check the node after reset
+and a last read that waits for done to fall.
+
+#. Write ``CONTROL`` with 0x03, ``bist_start`` and ``cache_enable`` set.
+#. Read ``STATUS`` until bit 0 reads 1. With bit 1 also set the answer is aborted, and the run is started again after
+   step 4.
+#. Read ``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH`` and ``FAIL_TAG``. A set bit marks a failing macro.
+#. Write ``CONTROL`` with 0x01, ``bist_start`` clear and ``cache_enable`` still set, and read ``STATUS`` until bit 0
+   reads 0.
+
+The packets below are those for the first instance on the ring (hop count 0), as the bench sends them. Each byte is two hex
+digits, ``--`` stands for any byte, and eight characters of 0, 1 and x give bits 7 to 0 with x for either value. The
+master may send any byte in the third byte of a read. A line with ``0 or more`` in the times column repeats until the
+next line's response comes back. Step 0 is sent once after reset, and steps 1 to 4 once for each run.
+
+::
+
+    step  request   response           times      packet
+    0     80 00 --  c0 00 55           1          read ID
+    0     80 02 --  c0 02 00           1          read STATUS, clear after reset
+    1     40 01 03  c0 01 03           1          write CONTROL, bist_start and cache_enable set
+    2     80 02 --  c0 02 00000xx0     0 or more  read STATUS, not done yet
+    2     80 02 --  c0 02 00000x01     1          read STATUS, done and not aborted
+    3     80 03 --  c0 03 --           1          read FAIL_SLOT_LOW
+    3     80 04 --  c0 04 --           1          read FAIL_SLOT_HIGH
+    3     80 05 --  c0 05 000000xx     1          read FAIL_TAG
+    4     40 01 01  c0 01 01           1          write CONTROL, bist_start clear
+    4     80 02 --  c0 02 00000x01     0 or more  read STATUS, done still high
+    4     80 02 --  c0 02 00000x00     1          read STATUS, done low
+
+For instance k the first byte of each request is 0x40 + 8k or 0x80 + 8k, and the responses are unchanged. In step 2 only
+bit 0 tells whether the run is done. Bits 1 and 2 hold the copy of the last done until then.
+
+Fail bits
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - register
+     - bit
+     - macro instance under ``u_line_cache``
+   * - ``FAIL_SLOT_LOW``
+     - 0 to 7
+     - ``u_slot_ram_00`` to ``u_slot_ram_07``. Bit s is op-slot macro s, bank 0, slot s.
+   * - ``FAIL_SLOT_HIGH``
+     - 0 to 7
+     - ``u_slot_ram_08`` to ``u_slot_ram_15``. Bit s is op-slot macro 8 + s, bank 1, slot s.
+   * - ``FAIL_TAG``
+     - 0 and 1
+     - ``u_tag_ram_0`` and ``u_tag_ram_1``. Bit t is tag macro t.
+
+In the bench a stuck bit injected into ``u_slot_ram_13`` reads ``FAIL_SLOT_HIGH`` 0x20 and ``STATUS`` 0x05, one in
+``u_tag_ram_1`` reads ``FAIL_TAG`` 0x02, and one in ``u_tag_ram_0`` reads ``FAIL_TAG`` 0x01.
+
+Time
+~~~~
+
+March C- runs in the core domain at 937.5 MHz, 5,120 cycles for the two backgrounds, and the ring at 200 MHz adds the
+packets around it. One ``ring_clk`` cycle is 5 / 1.06667 = 4.69 core cycles. The ring and BIST note (Ring node and BIST,
+section Cycle count) gives 5,127 core cycles from the start's third byte to ``bist_done``, and ``STATUS`` shows done 5 to
+6 ring cycles later. Done therefore reads 1 about 2 + 5,127 / 4.69 + 6 = 1,101 ring cycles after the start's first byte,
+5.5 us.
+
+The bench sends one packet every 6 ring cycles, 3 bytes and 3 idle edges while it waits for the response, so 182 of the
+189 packets of a run are ``STATUS`` reads that find the run still going. The list allows any number of them, and a
+master with better use for the ring may wait about 1,100 ring cycles after step 1 before its first read, as long as the
+core runs at 937.5 MHz. Every figure below counts from the ``ring_clk`` edge that samples the start's first byte.
+``make check-handoff-sequence`` measured them on the RTL and bench of commit 59a08cc, the same in all seven runs of
+``test=bist`` to within one core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - first byte of the last response of
+     - ring cycles
+     - core cycles
+     - time
+   * - step 1, the start write
+     - 1
+     - 5
+     - 5 ns
+   * - step 2, the ``STATUS`` read that sees done
+     - 1,099
+     - 5,155
+     - 5,495 ns
+   * - step 3, the ``FAIL_TAG`` read
+     - 1,117
+     - 5,239
+     - 5,585 ns
+   * - step 4, the ``STATUS`` read that sees done low
+     - 1,129
+     - 5,296
+     - 5,645 ns
+
+Each response ends two ring cycles after its first byte, so the results are in the master's hands 1,119 ring cycles
+(5,595 ns) after the start and the whole run takes 1,131 ring cycles (5,655 ns). The bench's own figure, ``FIGURE
+bist_cycles`` 5,206, counts from two ring cycles before the start's first byte to the return of the ``FAIL_SLOT_LOW``
+read. That is 5,206 x 1.06667 = 5,553 ns, or 1,111 ring cycles. The plan's limit of 8,000 core cycles is 8.53 us or
+1,707 ring cycles, so the margin is 2,794 core cycles (35%). The ring's share is small. At a slower ``clk`` the March
+stretches in proportion, while the ring's part stays about 0.15 us.
+
+Eight instances
+~~~~~~~~~~~~~~~
+
+The sequence runs in every instance alike, with hop counts 0 to 7 in the order of the nodes after the master. We derive
+the figures below from the packet format. The bench has one node, so none of them is simulated.
+
+- The eight start writes can go back to back, 4 ring cycles each with the one idle edge the format asks for. The last
+  instance starts 28 ring cycles (140 ns, 131 core cycles) after the first.
+- A round of eight ``STATUS`` reads takes 32 ring cycles, and the 24 result reads take 96 ring cycles (480 ns).
+- Each node adds one ring cycle to every packet that passes it. On a ring of the eight nodes alone a response comes back
+  eight ring cycles plus the master's own delay after its request, whatever the instance.
+- All eight instances done and read take about 1,101 + 28 + 32 + 96 = 1,257 ring cycles, 6.3 us, if the master starts the
+  rounds of reads at the first done and reads the results in one batch.
+
+All 144 macros then run March C- at once. We have no figure for the supply current of that, so the integrator may prefer
+to start the instances in turn, at 5.66 us each.
+
+Resets in mid-sequence
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome depends on the step in which the reset arrives. A reset between runs leaves the registers as the tables of
+Ring registers give them and needs nothing from the master.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - reset and step
+     - registers afterwards
+     - master
+   * - core reset in step 1 or 2
+     - The March stops, and the collars' fail bits and the controller's results clear. ``CONTROL`` stays 0x03.
+       ``STATUS`` reads done 0 with the last run's copy in bits 1 and 2 until about 18 core cycles after ``rst_n`` rises,
+       plus 5 to 6 ring cycles. It then reads 0x03, with every fail register 0x00.
+     - Step 2 ends on 0x03, the aborted answer. Run step 4, then start again at step 1.
+   * - core reset in step 3
+     - ``STATUS.bist_done`` falls within two ring cycles of the first ``clk`` edge in reset. The fail registers hold the
+       run's bits until the aborted answer replaces them with 0x00, and ``STATUS`` then reads 0x03. A result read in
+       between returns either.
+     - The list as the bench sends it cannot tell the two apart. A master that must reads ``STATUS`` once more after
+       ``FAIL_TAG`` and keeps the bits only if it reads 0x01 or 0x05.
+   * - core reset in step 4
+     - ``bist_start`` is already 0, so there is no answer. ``STATUS`` reads done 0 and keeps the run's copy.
+     - Nothing. The step ends as usual.
+   * - ring reset in step 1 or 2
+     - ``CONTROL`` 0x01, ``STATUS`` and the fail registers 0x00. The packet under way gets no response. The March goes
+       on to its end, and its one-cycle done may still load the copy (see Where the interface note and the RTL differ).
+     - Send again from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and start again at step 1.
+   * - ring reset in step 3 or 4
+     - ``CONTROL`` 0x01, ``STATUS`` and the fail registers 0x00, so results not yet read are lost. The controller sees
+       the request low and goes idle.
+     - Start again at step 1 if the results are still wanted.
+   * - both resets
+     - as a ring reset. The March stops, and the core leaves reset idle because ``bist_start`` is 0.
+     - Start again at step 1.
+
+After a ring reset in step 2 the bench's ``test=ring_reset`` waits 6,000 core cycles for the March to end, reads
+``STATUS`` until done reads 0 and runs steps 1 to 4 again. A start sent while the old March still runs is answered at that
+March's end, since the controller looks at the request only in ``IDLE``, ``DONE`` and ``WAKE``. The old March tested every
+macro in full, so its result stands. We derive this from the controller and have not simulated it.
+
+Check of the sequence
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff-sequence`` holds the packet list above to what the bench sends. The bench module
+``checks/uoc_ring_monitor.sv`` is bound into ``uoc_tb`` and prints every packet on ``ring_in`` and on ``ring_out`` with its
+``ring_clk`` edge and core cycle. ``checks/handoff_sequence.py`` reads the list from this note, the only literal block
+whose header is ``step request response times packet``, and matches the run's packets against it, step 0 once and steps
+1 to 4 for each run to the end of the log. It fails on the first packet that no line allows and names both. It also fails,
+as not run, on a list line it cannot parse, a repeated line whose packets the next line also allows, a log without
+``BENCH PASS`` or without the monitor's lines, a bench that exits non-zero or times out, and a request without its
+response.
+
+- By default the target builds the bench on the RTL under ``build/checks/handoff/``, with the Verilator command of
+  ``check-march`` and the RTL files of ``design.json`` in place of the netlist and cell models, and runs ``+test=bist``.
+  The build takes about 9 minutes on 3 threads and is kept until an RTL, bench or model file changes. The run takes under
+  a second.
+- ``check-march`` binds the same monitor, so its log lists the netlist's packets.
+  ``make check-handoff-sequence CHECKS_HANDOFF_LOG=build/checks/march/run.log`` judges that log without a second
+  simulation, and ``make checks`` runs it that way after ``check-march``.
+- ``CHECKS_HANDOFF_DOCUMENT`` names another note. The case ``handoff_start_without_cache`` of ``make
+  check-cases-checks`` gives a note whose step 1 writes 0x02, which the interface note allows and the bench does not send.
+
+On the RTL of commit 59a08cc the target passed::
+
+    check-handoff-sequence: PASS 1325 packets, step 0 and 7 runs, as the 11 lines of the list give them
+
+The same target on the log of ``check-march``, run on a stand-in, the stitched netlist of the scan stage made from the
+same RTL, passed with the same line. Its 1,325 packets matched those of the RTL run byte for byte, the third byte of the
+reads aside, and at the same ring edges and core cycles. ``check-march`` itself gave 5,206 cycles there, built in 610 s
+and ran in 144 s. The run of the final netlist is still to come from the integration flow.
+
+On the bad note the target failed at the first run's start (the files are left out of both lines)::
+
+    check-handoff-sequence: FAIL packet 3 at ring edge 22 is 40 01 03 answered c0 01 03, where list line 13 of run 1
+    gives 40 01 02 answered c0 01 02 (write CONTROL, bist_start set and cache_enable clear)
+
 Limits
 ------
 
@@ -430,3 +845,15 @@ Limits
   instead.
 - Until the flow reaches its final stage, the figures above come from the placed database, with the SPEF estimated from
   placement and ideal clocks. They are to be measured again on the routed block.
+- The sequence check reads ``test=bist`` alone, with one node at hop count 0. Hop counts 1 to 7 and the figures for eight
+  instances come from the packet format and are not simulated.
+- The aborted answer and the resets in mid-sequence are not in the checked list. The rows of core resets rest on the RTL
+  and the bench's ``test=core_reset``, which reads ``FAIL_SLOT_LOW`` across a core reset and accepts either the run's bit
+  or 0. The rows of ring resets rest on the RTL and ``test=ring_reset``. The one-cycle done that may reach the copy after
+  a ring reset, and a start answered at the end of a March already under way, come from the RTL alone.
+- The list gives the fail registers as any byte, since the bench injects a different fault in each run. The check holds
+  the packets and the ``STATUS`` patterns, and the fail bits are judged by the bench itself.
+- The second ``STATUS`` read that detects a core reset in step 3 is advice. The bench does not send it, so the list does
+  not hold it.
+- The RTL form of the check runs by hand. ``make ci`` does not run it, and ``make checks`` judges the log of
+  ``check-march`` instead.
