@@ -1,9 +1,10 @@
 Sign-off checks of libreville-uoc
 =================================
 
-The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Seven targets of the
-plan are outside it: the setup margin at the SRAM pins, the SLVT share, the shape of the scan chains, a scan shift, the
-four-state reset state, the March C- cycle count on a netlist and six ops a cycle at every queue depth. We check these
+The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Eight targets of the
+plan and the hand-off are outside it: the setup margin at the SRAM pins, the SLVT share, the shape of the scan chains, a scan
+shift, the four-state reset state, the March C- cycle count on a netlist, six ops a cycle at every queue depth, and the BIST
+packet sequence that the hand-off note gives. We check these
 with our own scripts in ``checks/``, each a make target that prints one verdict line, ``check-NAME: PASS ...`` or
 ``check-NAME: FAIL ...``, and exits non-zero on a miss. A check that cannot run fails with ``FAIL cannot run``: a missing
 database or netlist, a tool that stops, a log without its verdict line or a line the netlist reader does not know is never
@@ -32,7 +33,7 @@ A missing default file fails the check. A stand-in is used only when named. The 
 instead, and builds what it runs under ``build/checks/depths/`` (``CHECKS_DEPTHS_BUILD`` names another folder).
 
 The variables ``CHECKS_DATABASE``, ``CHECKS_SPEF`` and ``CHECKS_NETLIST`` name other files. ``make checks`` runs all
-seven and reports how many missed. ``make check-cases-checks`` runs every check on its bad input, as described below.
+eight and reports how many missed. The sequence check reads the log that ``check-march`` leaves on the final netlist. ``make check-cases-checks`` runs every check on its bad input, as described below.
 
 The simulations use the kit's cell models. The kit models only the RVT cells, so ``checks.mk`` makes a copy for each
 flavour (L, R and SL) under ``build/checks/cells/``, with the cell names changed and a 10 ps clock-to-output delay on
@@ -202,6 +203,22 @@ A missed depth ends its line with ``MISS`` and the reason, and a failed run adds
 to seed ``$urandom``) at depths 8 and 16, six runs at a time. Seed 1 is the bench's default. It lists each failing
 seed with its ``BENCH FAIL`` line, and fails if any seed failed. It uses the benches that ``check-depths`` built, so
 after that target it takes a few seconds. It is not part of ``make checks``.
+
+BIST sequence of the hand-off note
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off note gives the BIST sequence over the ring as a list of packets. ``check-handoff-sequence`` holds that list to
+the packets that the ``check-march`` bench really sends and receives. A monitor module, ``checks/uoc_ring_monitor.sv``, is
+bound into the bench and prints every packet, and ``checks/handoff_sequence.py`` matches them against the list. The list's
+first step must appear once, and steps 1 to 4 for each BIST run to the end of the log.
+
+- In ``make checks`` the check reads the log of ``check-march`` on the final netlist.
+- Alone, it builds the bench on the RTL with the same Verilator command and reads that run.
+- A missing list, an unparsed list line, a missing log, a log without monitor lines, ``BENCH FAIL``, a time-out, a missing
+  response or an extra packet fails it.
+
+Its bad input, ``tests/cases/checks/handoff_start_without_cache.rst``, starts the BIST with a write that the interface note
+allows and the bench does not send, and fails at packet 3.
 
 Bad inputs
 ----------
