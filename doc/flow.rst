@@ -172,7 +172,8 @@ but one. In shift every scan flop takes SI, so the D inputs of the two ``clk`` s
 flops drive, capture nothing. Their hold checks against the later ``clk`` tree, -167.7 ps and -110.8 ps at SS and
 -114.5 ps and -72.9 ps at FF, are set false, and their setup stays timed. With that, the worst hold of the shift mode on
 the same database is 26.4 ps at SS and 9.4 ps at FF. The sign-off crossing check passes with the change, since it takes shift as a mode
-that only shifts the chains and does not search it.
+that only shifts the chains and does not search it. The sign-off timing checks need a routed database and have not yet
+judged the change.
 
 Each hop in two steps, on the clock repair database of run E1 with propagated clocks and the placement estimate. The
 latch is clocked by ``ring_clk`` and open while it is low. Slack in ps, setup and hold:

@@ -118,5 +118,8 @@ What went unchecked
 -------------------
 
 - The timing checks of sign-off extract parasitics afresh and stopped on the clock repair database with "extraction
-  found no routed net". The hop figures above rest on the placement estimate.
+  found no routed net". A detailed route of this build at four threads was started twice and finished neither time.
+  It holds about 27 GB, and beside another detailed route on the same 47 GB machine one of the two was killed for
+  memory. So sdc, constrained, exceptions and slack have not judged the new shift constraints, and the hop figures
+  above rest on the placement estimate.
 - The stages after the global route were not run on this build, so the picture from the final database was not drawn.
