@@ -391,7 +391,8 @@ Open items
 - The reset check starts every flop and memory at X and so cannot find a state that only some start values reach. It
   drives one short stream, not the bench's runs.
 - The shift bench clocks both domains in phase. It does not test the lockup latch against a skew between ``clk`` and
-  ``ring_clk``, which is for timing in the shift mode.
+  ``ring_clk``. Shift mode now times the two clocks together, so the sign-off timing checks judge those hops with the
+  skew of both trees (Flow note, Scan enable tree, and record E1).
 - The output pins of the macros are searched one by one at SS only where their slack over both corners is low, and the
   reported worst is exact only among those searched.
 - The March check overlaps the sign-off command's gatesim, which runs the same bench run on the final netlist with cell

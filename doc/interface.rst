@@ -101,7 +101,8 @@ Ports
    * - ``ring_clk``
      - in
      - south
-     - ring clock, 200 MHz, asynchronous to ``clk``
+     - ring clock, 200 MHz, asynchronous to ``clk`` in function. In shift the tester drives both clocks at 100 MHz in
+       phase.
    * - ``ring_rst_n``
      - in
      - south

@@ -258,4 +258,4 @@ area without macros.
      - not routed
      - not routed
      - none
-     - no record; the Flow note, Scan enable tree, gives its figures
+     - E1, scan enable tree and shift hops
