@@ -122,7 +122,7 @@ working cases through the new hit read and accept of the plan alone, without the
      - A pending hit lasts from its lookup's compare until the line register takes its line, and the line on offer, the
        dropped flag and the back register all count. The fill writes only when none is pending, decided from flops (plan,
        Hit read and accept).
-     - STALL, fill passes; RTL assertion that no op-slot write goes while a hit is pending; ``murphi/pipeline.m``
+     - ``test=stall_sweep`` (fill passes); RTL assertion that no op-slot write goes while a hit is pending; ``murphi/pipeline.m``
    * - DR-16
      - A redirect reaches a line that ends in a JUMP and is the victim of a waiting fill. The fill sees no hit queued in
        the compare cycle and writes at the next edge, while the hit enters the hit queue, so the line's ops are the fill's.
@@ -135,14 +135,14 @@ working cases through the new hit read and accept of the plan alone, without the
      - serious
      - ``cache_idle`` waits until no hit is pending, the dropped line and the back register included, so a BIST start waits
        for rename as well.
-     - STALL, BIST pass; ``test=bist_traffic``; ``murphi/pipeline.m``
+     - ``test=stall_sweep`` (BIST pass); ``test=bist_traffic``; ``murphi/pipeline.m``
    * - DR-18
      - A redirect or flush registered at the edge of a drop, or one edge before or after it, leaves the re-read or the back
        register to send an old-stream line after the redirect.
      - serious
      - The registered redirect clears the hit queue, read stage, dropped flag, back register, line register and queue at
        the next edge, over any load at that edge.
-     - STALL, redirect and flush passes; ``test=redirects`` seeds 1 to 30 at depths 8 and 16 (``make check-depths-seeds``).
+     - ``test=stall_sweep`` (redirect and flush passes); ``test=redirects`` seeds 1 to 30 at depths 8 and 16 (``make check-depths-seeds``).
        ``murphi/pipeline.m`` clears at the edge that samples the redirect, one edge early, so it does not cover this.
    * - DR-19
      - The previous register loads from the last entry popped from the hit queue or the back register. In a stall of three
@@ -150,14 +150,14 @@ working cases through the new hit read and accept of the plan alone, without the
      - serious
      - The read register holds the address of every read. The previous register loads from it at each accept, and a line
        that is not accepted is read again from it. The select order is previous, read, back, hit queue.
-     - STALL, long stall pass; RTL assertions that drops never come at two edges in a row and that the back register is
+     - ``test=stall_sweep`` (long stall pass); RTL assertions that drops never come at two edges in a row and that the back register is
        never loaded while full; ``murphi/pipeline.m``
    * - DR-20
      - A stream misses while a dropped line or the back register still waits, and a build group enters the queue ahead of
        those ops.
      - serious
      - The build path offers a group only when no hit is pending and no lookup is held.
-     - STALL, miss after a stall; ``murphi/pipeline.m`` checks that no hit is pending when the stream misses, but does not
+     - ``test=stall_sweep`` (miss after a stall); ``murphi/pipeline.m`` checks that no hit is pending when the stream misses, but does not
        model build groups
    * - DR-21
      - A room rule for lookups that counts on a pop every cycle overflows the three-entry hit queue once a drop stops the
@@ -187,7 +187,7 @@ working cases through the new hit read and accept of the plan alone, without the
      - minor
      - None needed. Cache lines continue the stream, and the output stage counts the PC on by each op that leaves, which a
        drop does not change.
-     - STALL and ``test=redirects``, which compare each op's PC
+     - ``test=stall_sweep`` and ``test=redirects``, which compare each op's PC
    * - DR-25
      - The plan does not give the rule for ``group_ready``. The on-load rule would overflow the queue on a stall, since a
        group cannot be read again.

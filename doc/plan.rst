@@ -875,7 +875,7 @@ Budgets
    * - cells
      - about 52,000, ceiling 104,000
      - 70,394
-     - first synthesis at QUEUE_DEPTH 8 (run R6)
+     - first synthesis at QUEUE_DEPTH 8 (commit 88be674)
    * - flops
      - at most 7,600
      - about 6,880 at a queue depth of 16 (estimate)
@@ -936,8 +936,8 @@ Cells
 The hold buffers at the macro inputs, about 3,400, come on top. The sum stays far inside the ceiling.
 
 The table above is the estimate we made before any RTL existed. The first synthesis of the RTL gave 72,903 cells at a queue
-depth of 12 (run P1), and 70,394 at the depth of 8 that the accepted range allows nearest the estimate (run R6, commit
-88be674). The planned count is now 70,394. We did not find one part that accounts for the difference, since flat synthesis
+depth of 12 (run P1), and 70,394 at the depth of 8 that the accepted range allows nearest the estimate (commit 88be674,
+record D2). The planned count is now 70,394. Layout R6 synthesized 70,401 from the same RTL with two more assertions. We did not find one part that accounts for the difference, since flat synthesis
 keeps no unit names on its gates. The flop count came in close to its own estimate (7,364 against about 6,880, run P6), so the
 excess is in the combinational logic of decode, alignment and the crossbars. We neither pad the design nor cut its function to
 meet the estimate. The sum stays inside the ceiling of 104,000.
@@ -1034,8 +1034,8 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
      - run
    * - cells after synthesis
      - 70,394 (planned, from the first synthesis at depth 8)
-     - 70,394 at QUEUE_DEPTH 8 (72,903 at 12)
-     - R6, P1
+     - 70,394 at QUEUE_DEPTH 8 (72,903 at 12), 70,401 in R6
+     - D2, P1, R6
    * - flops after placement
      - at most 7,600
      - 7,364 at QUEUE_DEPTH 12

@@ -57,7 +57,7 @@ Results
      - 30 of 30, 19 of 20
    * - cells after the first synthesis
      - 73,341 at depth 12
-     - 70,394 at depth 8 (run R6)
+     - 70,394 at depth 8 (the first synthesis of 88be674)
 
 The rate figures are those of ``make check-depths``. The bench and mutant figures come from ``signoff run --only
 lock,design,bench,coverage,mutants`` at 88be674, and the seed sweep from ``make check-depths-seeds``.
