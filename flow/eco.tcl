@@ -112,6 +112,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "eco: $swapped cells swapped"
 
+# SLEW
+# The fast corner's Liberty gives many inputs more capacitance than the slow one, so a driver that the
+# route repair sized against the slow corner can pass 0.32 ns at FF alone. R6 had a BUFx10 with 62
+# loads at 0.326 ns there. Each driver of a pin over the guard at any corner takes its SLVT twin, which
+# keeps the footprint and the routed wires.
+set slew_guard 300.0
+set_max_transition $slew_guard [current_design]
+set drivers {}
+foreach corner [dict keys $corners] {
+    with_output_to_variable report {report_check_types -max_slew -violators -corner $corner}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+                lappend drivers [get_cells -of_objects $driver]
+            }
+        }
+    }
+}
+set slew_swaps 0
+foreach cell [lsort -unique $drivers] {
+    set instance [sta::sta_to_db_inst $cell]
+    set twin [slvt_twin [$instance getMaster]]
+    if {$twin eq "NULL"} continue
+    $instance swapMaster $twin
+    lappend swaps [list swap [$instance getName] [$twin getName]]
+    incr slew_swaps
+}
+puts "eco slew: [llength [lsort -unique $drivers]] drivers of pins over $slew_guard ps, $slew_swaps swapped to SLVT"
+
 # SWAP LIST
 # Extraction drops the router's patches from the database in memory, so this session writes only
 # the list of swaps, and eco_apply.tcl makes them on the routed database as it was written.
