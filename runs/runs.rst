@@ -259,3 +259,23 @@ area without macros.
      - not routed
      - none
      - E1, scan enable tree and shift hops
+   * - R6
+     - 59a08cc
+     - routed, repair, routed again, ECO, extracted
+     - +8.8
+     - 0
+     - +1.9
+     - 0
+     - 0 router violations
+     - 8,943
+     - R6, layout of the early accept at queue depth 8
+   * - S9
+     - 59a08cc
+     - sign-off, three modes, SIGNOFF FAIL on slew at FF
+     - +8.8
+     - 0
+     - +1.9
+     - 0
+     - 0 in judged rules
+     - 8,943
+     - S9, the whole sign-off run of layout R6
