@@ -82,6 +82,27 @@ proc short_path_cells {} {
     return [list $count [lsort -unique $instances]]
 }
 
+# SLEW
+# The fast corner's Liberty gives many inputs more capacitance than the slow one, so a driver that the
+# route repair sized against the slow corner can pass 0.32 ns at FF alone. R6 had a BUFx10 with 62
+# loads at 0.326 ns there. Each driver of a pin over the guard at any corner takes its SLVT twin, which
+# keeps the footprint and the routed wires. The drivers are found before any swap, since after a swap this
+# session's timing no longer sees the wires, and swapped after the setup rounds.
+set slew_guard 300.0
+set_max_transition $slew_guard [current_design]
+set drivers {}
+foreach corner [dict keys $corners] {
+    with_output_to_variable report {report_check_types -max_slew -violators -corner $corner}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+                lappend drivers [get_cells -of_objects $driver]
+            }
+        }
+    }
+}
+set slew_drivers [lsort -unique $drivers]
+
 set swapped 0
 set swaps {}
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -112,26 +133,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "eco: $swapped cells swapped"
 
-# SLEW
-# The fast corner's Liberty gives many inputs more capacitance than the slow one, so a driver that the
-# route repair sized against the slow corner can pass 0.32 ns at FF alone. R6 had a BUFx10 with 62
-# loads at 0.326 ns there. Each driver of a pin over the guard at any corner takes its SLVT twin, which
-# keeps the footprint and the routed wires.
-set slew_guard 300.0
-set_max_transition $slew_guard [current_design]
-set drivers {}
-foreach corner [dict keys $corners] {
-    with_output_to_variable report {report_check_types -max_slew -violators -corner $corner}
-    foreach line [split $report \n] {
-        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-                lappend drivers [get_cells -of_objects $driver]
-            }
-        }
-    }
-}
 set slew_swaps 0
-foreach cell [lsort -unique $drivers] {
+foreach cell $slew_drivers {
     set instance [sta::sta_to_db_inst $cell]
     set twin [slvt_twin [$instance getMaster]]
     if {$twin eq "NULL"} continue
@@ -139,7 +142,8 @@ foreach cell [lsort -unique $drivers] {
     lappend swaps [list swap [$instance getName] [$twin getName]]
     incr slew_swaps
 }
-puts "eco slew: [llength [lsort -unique $drivers]] drivers of pins over $slew_guard ps, $slew_swaps swapped to SLVT"
+puts "eco slew: [llength $slew_drivers] drivers of pins over $slew_guard ps, $slew_swaps swapped to SLVT"
+
 
 # SWAP LIST
 # Extraction drops the router's patches from the database in memory, so this session writes only
