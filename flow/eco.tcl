@@ -92,7 +92,7 @@ set slew_guard 300.0
 set_max_transition $slew_guard [current_design]
 set drivers {}
 foreach corner [dict keys $corners] {
-    with_output_to_variable report {report_check_types -max_slew -violators -corner $corner}
+    with_output_to_variable report "report_check_types -max_slew -violators -corner $corner"
     foreach line [split $report \n] {
         if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
             foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
