@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=mixed_code",
       "+test=redirects",
-      "+test=backpressure",
+      "+test=backpressure,stall_sweep",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",

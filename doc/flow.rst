@@ -347,6 +347,14 @@ applies the swaps, with the SPEF of the unswapped database, which still holds si
 session that swapped read a setup WNS of -1,179 ps where a fresh session on the same files read +14.1 ps. On R5 the ECO
 report and the final stage both read +8.1 ps.
 
+The stage also holds the slew limit at every corner. Before any swap it reports the pins over 0.30 ns at SS and at FF,
+and after the setup swaps it gives each of their drivers its SLVT twin. The fast corner's Liberty gives many inputs more
+capacitance than the slow one, and on R6 a BUFx10 of placement repair with 62 loads read 0.318 ns at SS and 0.326 ns at
+FF, which failed run S9. The search comes first because the session that swaps read wrong timing after its swaps on R4.
+On R6 the ECO swapped 281 cells for setup in its first round, found no path in the second, and swapped 3 drivers for
+slew (run S10). That took the worst FF slew only from 0.3256 to 0.3239 ns, since the wire and the loads set most of it,
+so the net still needs a split in the route repair.
+
 Fill and outputs
 ----------------
 

@@ -193,6 +193,14 @@ Runs
      - a parcel before ``fetch_start`` never makes the first parcel the second half of an instruction, the stream
        ending early delivers every op up to its end and nothing after, a straddle whose first half is
        the last valid parcel makes no op, and the line of a one-window stream hits afterwards
+   * - ``stall_sweep``
+     - after ``backpressure`` in the same simulation (``+test=backpressure,stall_sweep``, since the bench takes at most
+       twelve runs), a replay of eight-op lines with ``uop_ready`` low for one and for several cycles from each edge
+       across a hit, alone and with a redirect or a flush at each edge from the one before the stall to the third
+       after it, with a BIST request during a stall, a miss after a stall, and new lines that take the way of the line
+       at the end of the stream
+     - every stream arrives whole and in order in each of 405 passes, and the rate with ``uop_ready`` high stays 6.00
+       over the full bundles. Not yet seen to fail on a design that takes a line when rename stalls.
    * - ``redirects``
      - redirects while idle, in build mode, in stream mode, with a bundle stalled, right after a line is completed,
        into a cached region whose third line is not cached, while a bundle is taken, on three edges in a row, eight

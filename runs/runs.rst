@@ -279,3 +279,13 @@ area without macros.
      - 0 in judged rules
      - 8,943
      - S9, the whole sign-off run of layout R6
+   * - S10
+     - 59a08cc
+     - ECO again, sign-off, three modes, SIGNOFF FAIL on slew at FF
+     - +8.8
+     - 0
+     - +1.9
+     - 0
+     - 0 in judged rules
+     - 8,943
+     - S10, ECO with SLVT drivers for the FF slew of R6

@@ -37,6 +37,19 @@ module uoc_tb;
   localparam address_t LONE_BASE       = 39'h00_0090_0000;
   localparam address_t VICTIM_BASE     = 39'h00_00a0_0000;
   localparam int       DRAIN_REGIONS   = 16;
+  localparam address_t STALL_BASE      = 39'h00_00b0_0000;
+  localparam address_t RATE_REGION     = STALL_BASE;
+  localparam int       RATE_LINES      = 64;
+  localparam address_t SWEEP_REGION    = STALL_BASE + 39'h1000;
+  localparam int       SWEEP_LINES     = 16;
+  localparam address_t SHORT_REGION    = STALL_BASE + 39'h2000;
+  localparam int       SHORT_LINES     = 6;
+  localparam address_t NEW_LINES       = STALL_BASE + 39'h3000 + 39'(32 * SWEEP_LINES);
+  localparam address_t GAP_REGIONS     = STALL_BASE + 39'h4000;
+  localparam int       FILL_SET        = 30;
+  localparam int       FILL_LEAD       = 6;
+  localparam int       FILL_NEW        = 8;
+  localparam int       GAP_LINE        = 5;
 
   // A stream that the instruction cache starts without a redirect, after the window of the one before
   typedef struct {
@@ -45,6 +58,12 @@ module uoc_tb;
     bit [3:0] last_parcel;
     address_t limit;
   } segment_t;
+
+  typedef enum {
+    EVENT_NONE,
+    EVENT_REDIRECT,
+    EVENT_FLUSH
+  } sweep_event_t;
 
   // CLOCKS AND RESETS
   real   period_ns = 1.06667;
@@ -121,10 +140,14 @@ module uoc_tb;
   int          watchdog_cycles = '0;
   bit          finished = '0;
   bit          trace = '0;
+  string       pass_name = "";
 
   task automatic fail(string reason);
     if (!finished) begin
       finished = 1'b1;
+      if (pass_name != "") begin
+        reason = $sformatf("%s, in the pass with %s", reason, pass_name);
+      end
       $display("BENCH FAIL test=%s cycle %0d: %s", test_name, cycle, reason);
       $error("%s", reason);
       $finish;
@@ -2460,18 +2483,369 @@ module uoc_tb;
     wait_ops(48, 400, "stream after a flush in a stream");
   endtask
 
-  // MAIN SEQUENCE
-  initial begin
-    int seed;
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
-    for (int i = 0; i < test_name.len(); i++) begin
-      seed = seed * 31 + int'(test_name[i]);
+  // STALL SWEEP
+  int     sweep_passes = 0;
+  longint sweep_ops = 0;
+  int     fill_victims = 0;
+
+  // The line that most choices of the replacement reference give as the next victim of the full set
+  function automatic int likely_victim();
+    int votes[int];
+    int best;
+    best = -1;
+    foreach (set_models[i]) begin
+      if (set_models[i].valid == 8'hff) begin
+        votes[set_models[i].line[tree_victim(set_models[i].tree)]]++;
+      end
     end
-    void'($urandom(seed));
+    foreach (votes[line_number]) begin
+      if (best < 0 || votes[line_number] > votes[best]) begin
+        best = line_number;
+      end
+    end
+    return best;
+  endfunction
+
+  // The fill of a new line reads the set before or after the lookup of a line that the set holds, and the
+  // reference keeps both orders. A lookup touches the way where it hit, whatever the fill writes there later.
+  function automatic void model_fill_around_hit(int line_number, int hit_line);
+    set_model_t earlier[$];
+    set_model_t later[$];
+    string      seen[string];
+    string      key;
+    int         way;
+    earlier = set_models;
+    foreach (earlier[i]) begin
+      way = way_of(earlier[i], hit_line);
+      set_models = {earlier[i]};
+      model_fill(line_number);
+      foreach (set_models[k]) begin
+        set_models[k].tree = tree_touch(set_models[k].tree, way);
+        later.push_back(set_models[k]);
+      end
+      set_models = {earlier[i]};
+      model_hit(hit_line);
+      model_fill(line_number);
+      foreach (set_models[k]) begin
+        later.push_back(set_models[k]);
+      end
+    end
+    set_models.delete();
+    foreach (later[i]) begin
+      key = $sformatf("%p", later[i]);
+      if (!seen.exists(key)) begin
+        seen[key] = "";
+        set_models.push_back(later[i]);
+      end
+    end
+  endfunction
+
+  // A replay from start, with uop_ready low at the edges from offset to offset + length - 1 after the redirect
+  // edge, and a redirect or flush to target sampled at edge event_at. The stream that is left must arrive whole,
+  // and a stream that hits must still hit.
+  task automatic sweep_pass(address_t start, address_t finish, int offset, int length, sweep_event_t kind,
+                            int event_at, address_t target, string what);
+    int unsigned origin;
+    int          last;
+    int          expected;
+    address_t    stream_start;
+    pass_name = what;
+    stop_fetch(finish - 39'd32);
+    ready_random(100);
+    redirect(start);
+    origin = redirect_cycle;
+    stream_start = start;
+    last = offset + length - 1;
+    if (kind != EVENT_NONE && event_at > last) begin
+      last = event_at;
+    end
+    for (int at = 1; at <= last; at++) begin
+      if (cycle != origin + at - 1) begin
+        fail($sformatf("the bench drives edge %0d at cycle %0d of the pass", at, cycle - origin));
+      end
+      ready_low = at >= offset && at < offset + length;
+      if (kind != EVENT_NONE && at == event_at) begin
+        request_pending = 1'b1;
+        request_pc = target;
+        request_asid = stream_asid;
+        request_priv = stream_priv;
+        request_flush = kind == EVENT_FLUSH;
+        stream_start = target;
+        if (kind == EVENT_FLUSH) begin
+          fetch_rate(3, 3);
+        end
+      end
+      step();
+    end
+    ready_low = 1'b0;
+    expected = count_ops(stream_start, finish);
+    wait_ops(expected, 6 * expected + 400, "stream of the pass");
+    wait_quiet(10);
+    if (stream_ops != expected) begin
+      fail($sformatf("%0d ops delivered for %0d", stream_ops, expected));
+    end
+    if (kind != EVENT_FLUSH && last_latency > HIT_LATENCY_LIMIT) begin
+      fail($sformatf("redirect to %h missed (latency %0d)", stream_start, last_latency));
+    end
+    fetch_rate(0, 0);
+    sweep_passes++;
+    sweep_ops += expected;
+    pass_name = "";
+  endtask
+
+  // With uop_ready high every bundle of a replay of eight-op lines holds six ops, the last one aside
+  task automatic check_full_rate();
+    int latency;
+    int total;
+    int previous;
+    int bundles[$];
+    total = 8 * RATE_LINES;
+    stop_fetch(RATE_REGION + 39'(32 * RATE_LINES - 32));
+    ready_random(100);
+    measure(RATE_REGION, latency);
+    if (latency > HIT_LATENCY_LIMIT) begin
+      fail($sformatf("rate replay: redirect to %h missed (latency %0d)", RATE_REGION, latency));
+    end
+    bundles.push_back(stream_ops);
+    while (stream_ops < total) begin
+      previous = stream_ops;
+      step();
+      bundles.push_back(stream_ops - previous);
+      if (bundles.size() > total) begin
+        fail($sformatf("rate replay: %0d of %0d ops after %0d cycles", stream_ops, total, bundles.size()));
+      end
+    end
+    for (int i = 0; i < bundles.size() - 1; i++) begin
+      if (bundles[i] != 6) begin
+        fail($sformatf("rate replay with uop_ready high: bundle %0d holds %0d ops, %0d ops after %0d cycles", i,
+                       bundles[i], 6 * i + bundles[i], i + 1));
+      end
+    end
+    wait_quiet(20);
+    if (stream_ops != total) begin
+      fail($sformatf("rate replay: %0d ops delivered for %0d", stream_ops, total));
+    end
+    $display("stall_sweep: %0d ops in %0d bundles with uop_ready high, %0.2f ops a cycle over the %0d full bundles",
+             total, bundles.size(), real'(6 * (bundles.size() - 1)) / real'(bundles.size() - 1),
+             bundles.size() - 1);
+  endtask
+
+  task automatic test_stall_sweep();
+    string       part;
+    int          lengths[$] = '{1, 2, 3, 6};
+    int          event_lengths[$] = '{1, 3};
+    int          bist_offsets[$] = '{8, 9, 10};
+    int          index;
+    address_t    sweep_end;
+    address_t    short_end;
+    address_t    line;
+    bit [7:0]    status;
+    bit [7:0]    low;
+    bit [7:0]    high;
+    bit [7:0]    tag;
+    address_t    region;
+    int          target;
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    set_context(16'd12, 2'd1);
+    quiet_branch_unit();
+    fetch_rate(0, 0);
+    ready_random(100);
+    sweep_end = SWEEP_REGION + 39'(32 * SWEEP_LINES);
+    short_end = SHORT_REGION + 39'(32 * SHORT_LINES);
+    write_straight(RATE_REGION, RATE_LINES);
+    write_straight(SWEEP_REGION, SWEEP_LINES);
+    write_straight(SHORT_REGION, SHORT_LINES);
+    write_straight(NEW_LINES, 64 - SWEEP_LINES);
+
+    // Rate with uop_ready high
+    stop_fetch(RATE_REGION + 39'(32 * RATE_LINES - 32));
+    warm(RATE_REGION, 8 * RATE_LINES, 1'b1);
+    wait_quiet(10);
+    check_full_rate();
+    stop_fetch(sweep_end - 39'd32);
+    warm(SWEEP_REGION, 8 * SWEEP_LINES);
+    wait_quiet(10);
+
+    // Stalls at every edge of the first lines
+    if (part == "all" || part == "stall") begin
+      foreach (lengths[i]) begin
+        for (int offset = 1; offset <= 16; offset++) begin
+          sweep_pass(SWEEP_REGION, sweep_end, offset, lengths[i], EVENT_NONE, 0, 39'd0,
+                     $sformatf("a stall of %0d from edge %0d", lengths[i], offset));
+        end
+      end
+    end
+
+    // Redirect from the edge before the stall to the third edge after it, where rename takes the first bundle
+    // that holds ops of a line dropped at the first stalled edge
+    if (part == "all" || part == "redirect") begin
+      foreach (event_lengths[i]) begin
+        for (int offset = 1; offset <= 16; offset++) begin
+          for (int at = offset - 1; at <= offset + event_lengths[i] + 2; at++) begin
+            if (at >= 1) begin
+              sweep_pass(SWEEP_REGION, sweep_end, offset, event_lengths[i], EVENT_REDIRECT, at,
+                         SWEEP_REGION + 39'(32 * (at % 4)),
+                         $sformatf("a stall of %0d from edge %0d and a redirect at edge %0d", event_lengths[i],
+                                   offset, at));
+            end
+          end
+        end
+      end
+    end
+
+    // Flush from the edge before the stall to the third edge after it
+    // The flush invalidates every line, and the region decoded again at a window every fourth cycle fills them all.
+    // Stalls start from edge 4 to edge 11, twice in each of the four phases of the stream.
+    if (part == "all" || part == "flush") begin
+      foreach (event_lengths[i]) begin
+        for (int offset = 4; offset <= 11; offset++) begin
+          for (int at = offset - 1; at <= offset + event_lengths[i] + 2; at++) begin
+            sweep_pass(SWEEP_REGION, sweep_end, offset, event_lengths[i], EVENT_FLUSH, at, SWEEP_REGION,
+                       $sformatf("a stall of %0d from edge %0d and a flush at edge %0d", event_lengths[i], offset, at));
+          end
+        end
+      end
+    end
+
+    // Fill waiting behind hits
+    // A new line completes in the full set of the replacement reference as rename takes its first op, and the
+    // stream comes at once. It runs through three to six lines of other sets into the line that the reference
+    // takes for the new line's victim, so the fill waits to write over the last line of the stream while rename
+    // holds it up. The stall moves over the edges where the last two lines are offered.
+    if (part == "all" || part == "fill") begin
+      victim_set = FILL_SET;
+      for (int n = 0; n < FILL_NEW + 24; n++) begin
+        write_straight(victim_line(n) - 39'(32 * FILL_LEAD), FILL_LEAD + 1);
+      end
+      model_flush();
+      for (int n = 0; n < 8; n++) begin
+        victim_fill(n, n == 0);
+      end
+      index = FILL_NEW;
+      for (int lead = 3; lead <= FILL_LEAD; lead++) begin
+        for (int offset = lead + 2; offset <= lead + 7; offset++) begin
+          target = likely_victim();
+          stop_fetch(victim_line(target) - 39'd32);
+          warm(victim_line(target) - 39'(32 * lead), 8 * lead);
+          wait_quiet(10);
+          stop_fetch(victim_line(index));
+          redirect(victim_line(index));
+          wait_ops(1, 200, $sformatf("new line %0d", index));
+          sweep_pass(victim_line(target) - 39'(32 * lead), victim_line(target) + 39'd32, offset, 1, EVENT_NONE, 0,
+                     39'd0, $sformatf("a stall of 1 from edge %0d, new line %0d and line %0d last of %0d", offset,
+                                      index, target, lead + 1));
+          model_fill_around_hit(index, target);
+          victim_probe(target, "line at the end of the stream");
+          if (last_latency > HIT_LATENCY_LIMIT) begin
+            fill_victims++;
+          end
+          victim_probe(index, "new line after the stream");
+          index++;
+        end
+      end
+      if (fill_victims == 0) begin
+        fail("no new line's fill took the way of the line at the end of its stream");
+      end
+      $display("stall_sweep: %0d of %0d new lines took the way of the line at the end of the stream", fill_victims,
+               index - FILL_NEW);
+    end
+
+    // Miss after a stall
+    // Each region has five cached lines and then a line that was never decoded, so the stream misses while hits
+    // that rename held up may still wait, and the build path must not put its ops ahead of theirs.
+    if (part == "all" || part == "miss") begin
+      index = 0;
+      foreach (event_lengths[i]) begin
+        for (int offset = 1; offset <= 14; offset++) begin
+          region = GAP_REGIONS + 39'(256 * index);
+          write_straight(region, 8);
+          stop_fetch(region + 39'(32 * (GAP_LINE - 1)));
+          warm(region, 8 * GAP_LINE);
+          wait_quiet(10);
+          sweep_pass(region, region + 39'd256, offset, event_lengths[i], EVENT_NONE, 0, 39'd0,
+                     $sformatf("a stall of %0d from edge %0d over the gap at %h", event_lengths[i], offset,
+                               region + 39'(32 * GAP_LINE)));
+          index++;
+        end
+      end
+    end
+
+    // BIST request during a stall
+    // Rename stalls from one of three edges in a row and stays low until the request has reached the core. A long
+    // stall ends either with lines dropped at every other edge or with the line register full and none accepted,
+    // and the phase of the stream decides which, so three edges in a row give both.
+    if (part == "all" || part == "bist") begin
+      foreach (bist_offsets[i]) begin
+        pass_name = $sformatf("a BIST request during a stall from edge %0d", bist_offsets[i]);
+        stop_fetch(sweep_end - 39'd32);
+        warm(SWEEP_REGION, 8 * SWEEP_LINES, 1'b1);
+        wait_quiet(10);
+        ready_random(100);
+        redirect(SWEEP_REGION);
+        step(bist_offsets[i] - 1);
+        ready_low = 1'b1;
+        ring_write(REGISTER_CONTROL, 8'h03);
+        step(20);
+        ready_random(100);
+        wait_ops(8 * SWEEP_LINES, 2000, "stream of the pass");
+        wait_quiet(20);
+        if (stream_ops != 8 * SWEEP_LINES) begin
+          fail($sformatf("%0d ops delivered for %0d", stream_ops, 8 * SWEEP_LINES));
+        end
+        poll_done(1'b1, cycle, status);
+        ring_read(REGISTER_FAIL_SLOT_LOW, low);
+        ring_read(REGISTER_FAIL_SLOT_HIGH, high);
+        ring_read(REGISTER_FAIL_TAG, tag);
+        check_bist("BIST result", status, low, high, tag, 24'd0);
+        ring_write(REGISTER_CONTROL, 8'h01);
+        poll_done(1'b0, cycle, status);
+        sweep_passes++;
+        sweep_ops += 8 * SWEEP_LINES;
+        pass_name = "";
+      end
+    end
+    $display("stall_sweep: %0d passes, %0d ops in streams checked whole", sweep_passes, sweep_ops);
+  endtask
+
+  // MAIN SEQUENCE
+  function automatic int seed_of(int base, string name);
+    int seed;
+    seed = base;
+    for (int i = 0; i < name.len(); i++) begin
+      seed = seed * 31 + int'(name[i]);
+    end
+    return seed;
+  endfunction
+
+  // +test takes one test or several with commas between them, run one after another from a single reset. Each
+  // draws from its own seed, so a test gives the same traffic alone and first in a list.
+  initial begin
+    string       list;
+    string       tests[$];
+    int          base_seed;
+    int unsigned first_cycle;
+    longint      first_ops;
+    int          first_redirects;
+    int          first_hits;
+    int          first_misses;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    base_seed = 1;
+    void'($value$plusargs("seed=%d", base_seed));
+    trace = $test$plusargs("trace");
+    test_name = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        tests.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, list.substr(i, i)};
+      end
+    end
+    tests.push_back(test_name);
+    test_name = tests[0];
+    void'($urandom(seed_of(base_seed, test_name)));
     void'($value$plusargs("period_ns=%f", period_ns));
     tick_ns = period_ns / 10.0;
 
@@ -2515,28 +2889,41 @@ module uoc_tb;
     ring_rst_n = 1'b1;
     step(8);
 
-    case (test_name)
-      "workload": test_workload();
-      "mixed_code": test_mixed_code();
-      "redirects": test_redirects();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "bist": test_bist();
-      "bist_traffic": test_bist_traffic();
-      "fill_order": test_fill_order();
-      "privilege": test_privilege();
-      "decode_random": test_decode_random();
-      "flush": test_flush();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      if (t > 0) begin
+        void'($urandom(seed_of(base_seed, test_name)));
+      end
+      watchdog_cycles = cycle + 60000;
+      first_cycle = t == 0 ? 0 : cycle;
+      first_ops = total_ops;
+      first_redirects = redirects;
+      first_hits = hits;
+      first_misses = misses;
+      case (test_name)
+        "workload": test_workload();
+        "mixed_code": test_mixed_code();
+        "redirects": test_redirects();
+        "backpressure": test_backpressure();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "bist": test_bist();
+        "bist_traffic": test_bist_traffic();
+        "fill_order": test_fill_order();
+        "privilege": test_privilege();
+        "decode_random": test_decode_random();
+        "flush": test_flush();
+        "stall_sweep": test_stall_sweep();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    step(20);
-    if (total_ops == 0) begin
-      fail("no op was delivered");
+      step(20);
+      if (total_ops == first_ops) begin
+        fail("no op was delivered");
+      end
+      $display("test %s: %0d ops, %0d redirects, %0d hits, %0d misses, %0d cycles", test_name, total_ops - first_ops,
+               redirects - first_redirects, hits - first_hits, misses - first_misses, cycle - first_cycle);
     end
-    $display("test %s: %0d ops, %0d redirects, %0d hits, %0d misses, %0d cycles", test_name, total_ops, redirects,
-             hits, misses, cycle);
     $display("BENCH PASS");
     finished = 1'b1;
     $finish;
