@@ -63,6 +63,64 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 0
 
+# SLEW AT EACH CORNER
+# repair_design judges a net that it changes without wires, and R6 kept a placement buffer, a BUFx10
+# with 62 loads, at 0.326 ns at FF on the extracted wires. Each net with a pin over 0.30 ns at either
+# corner gives the half of its loads farthest from the driver to a new buffer at their centre.
+set slew_guard 300.0
+set_max_transition $slew_guard [current_design]
+set split_nets {}
+foreach corner [dict keys $corners] {
+    with_output_to_variable report "report_check_types -max_slew -violators -corner $corner"
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            dict set split_nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set split_buffers 0
+foreach name [dict keys $split_nets] {
+    set net [$block findNet $name]
+    set driver NULL
+    set loads {}
+    foreach terminal [$net getITerms] {
+        if {[$terminal isOutputSignal]} {
+            set driver [$terminal getInst]
+        } else {
+            lappend loads $terminal
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 4} {
+        puts "route repair slew: $name has no cell driver or under 4 loads, left as it is"
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distances {}
+    foreach terminal $loads {
+        lassign [[$terminal getInst] getLocation] x y
+        lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $terminal $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $distances] [expr {[llength $distances] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        lassign $entry distance terminal x y
+        lappend pins [get_pins [[$terminal getInst] getName]/[[$terminal getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {double($sum_x) / [llength $far] / $dbu}]
+    set centre_y [expr {double($sum_y) / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $centre_x $centre_y] \
+        -buffer_name slew_split -net_name slew_split_net
+    puts [format "route repair slew: %s, %d loads, %d moved to a BUFx6f at (%.1f, %.1f)" $name \
+        [llength $loads] [llength $pins] $centre_x $centre_y]
+    incr split_buffers
+}
+puts "route repair slew: [dict size $split_nets] nets over $slew_guard ps, $split_buffers split"
+
 # LEGALIZATION
 # Cells that repair neither added nor resized are locked, so that only the new and resized ones
 # move and the routed wires of the rest stay valid.
