@@ -23,6 +23,12 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
 
+# HAND-OFF TABLES
+# The pin and port tables of the hand-off note's Integration section.
+.PHONY: port-summary
+port-summary:
+	python3 flow/port_summary.py build/views/uoc_SS.lib build/views/uoc_FF.lib --def build/flow/final.def
+
 # SIGN-OFF
 # The whole run from a clean checkout: flow to GDS, the hand-off views, the sign-off command in every
 # mode, and the project's own checks. The own checks run whatever the command's verdict, and make

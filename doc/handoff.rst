@@ -826,6 +826,211 @@ On the bad note the target failed at the first run's start (the files are left o
     check-handoff-sequence: FAIL packet 3 at ring edge 22 is 40 01 03 answered c0 01 03, where list line 13 of run 1
     gives 40 01 02 answered c0 01 02 (write CONTROL, bist_start set and cache_enable clear)
 
+Integration in the core
+-----------------------
+
+Each core places one instance, eight in the chip. This section gives what the core's floorplan, clocking, grid and test
+need from the block. Its figures come from layout R6 and sign-off run S10 unless a line names another run, and the pin and
+port tables are written by ``flow/port_summary.py`` from the final DEF and the two timing models.
+
+Abutment and pins
+~~~~~~~~~~~~~~~~~
+
+The die is 300.672 x 153.360 um. Each interface sits on the edge that faces its neighbour in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 8 16 18 18
+
+   * - side
+     - neighbour
+     - layer
+     - pins
+     - span
+     - first pin
+     - last pin
+   * - west
+     - instruction cache
+     - M4
+     - 319
+     - 3.372 to 149.964 um
+     - ``fetch_asid[0]``
+     - ``fetch_valid``
+   * - north
+     - branch unit
+     - M5
+     - 58
+     - 66.876 to 155.820 um
+     - ``redirect_asid[0]``
+     - ``redirect_valid``
+   * - east
+     - rename
+     - M4
+     - 429
+     - 3.324 to 150.012 um
+     - ``uop_data[0]``
+     - ``uop_valid[5]``
+   * - south
+     - ring and scan
+     - M5
+     - 40
+     - 141.516 to 180.492 um
+     - ``clk``
+     - ``test_mode``
+
+- The pins of one edge are spread evenly in the dictionary order of their names, bit 0 first. On the west and east edges
+  the order runs from south to north, on the north and south edges from west to east. Spans are the pin centres, from
+  the die's south-west corner.
+- Each pin is a 0.192 x 0.024 um shape on an M4 track at the west and east edges, and 0.024 x 0.192 um on an M5 track at
+  the north and south edges. The core's wires should meet them on the same layer and track.
+- The south edge carries ``clk``, ``rst_n``, ``test_mode``, the ring ports with ``ring_clk`` and ``ring_rst_n``, and the
+  scan ports, within 40 um of the middle of the macro field.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets of Constraints and port budgets are what the block leaves its neighbours. The table below gives what the block
+takes at each port, from the timing models. A setup or hold figure is the constraint at the pin against the ``clk`` or
+``ring_clk`` pin of the block, worst bit of the group. Clock to output is taken at a 5.76 fF load, the first table point
+above the 5 fF that the SDC puts on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - setup SS
+     - hold FF
+     - clock to output SS
+     - clock to output FF
+   * - ``control``
+     - ``clk``
+     - -240.8 ps (rst_n)
+     - none
+     - none
+     - none
+   * - ``fetch``
+     - ``clk``
+     - 138.8 ps (fetch_valid)
+     - 127.2 ps (fetch_va[31])
+     - 506.2 ps (fetch_ready)
+     - 296.2 ps (fetch_ready)
+   * - ``redirect``
+     - ``clk``
+     - 99.0 ps (redirect_valid)
+     - 122.9 ps (redirect_asid[12])
+     - none
+     - none
+   * - ``ring``
+     - ``ring_clk``
+     - 225.8 ps (ring_in_valid)
+     - 12.2 ps (ring_in_valid)
+     - 192.1 ps (ring_out[5])
+     - 100.9 ps (ring_out[5])
+   * - ``scan``
+     - ``clk``
+     - -78.5 ps (scan_in[0])
+     - 119.1 ps (scan_in[6])
+     - 555.5 ps (scan_out[0])
+     - 328.8 ps (scan_out[0])
+   * - ``scan``
+     - ``ring_clk``
+     - -12.0 ps (scan_in[4])
+     - 28.1 ps (scan_in[4])
+     - none
+     - none
+   * - ``uop``
+     - ``clk``
+     - 221.9 ps (uop_ready)
+     - 90.4 ps (uop_ready)
+     - 679.3 ps (uop_valid[2])
+     - 415.6 ps (uop_valid[2])
+
+- Setup and hold here count from the block's clock pin, so they include the insertion delay below. A negative setup
+  means that the data may arrive after the edge at the pin.
+- The group ``control`` is ``rst_n``, bounded to one period with no hold check. The models hold functional timing only,
+  with ``scan_en`` and ``test_mode`` at 0, so the scan rows give the paths of the chain ends in functional mode.
+- ``uop_valid[2]`` is the slowest output at both corners. Its path from ``u_core_reset.second_stage`` was the worst
+  output setup path of S10, +123.8 ps at SS against the east budget.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The core balances its own tree against these figures. The mean is the clock arrival at the block's port registers that
+the budgets count from, as sign-off measured it with the SDC's ``BUFx2`` driving the clock pin. The minimum and maximum
+are the clock tree paths of the timing models, which count from an ideal edge at the pin and include the macros. The
+driving cell accounts for the mean of ``ring_clk`` lying above its range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - clock
+     - mean at SS
+     - range at SS
+     - mean at FF
+     - range at FF
+   * - ``clk``
+     - 297.1 ps
+     - 220.6 to 328.1 ps
+     - 175.5 ps
+     - 131.3 to 215.4 ps
+   * - ``ring_clk``
+     - 75.8 ps
+     - 58.4 to 67.1 ps
+     - 42.8 ps
+     - 32.0 to 39.1 ps
+
+At the port registers alone the spread of ``clk`` is 21.7 ps at SS against the limit of 53.3 ps (S10, ``clocks``
+check).
+
+Supply
+~~~~~~
+
+- ``VDD`` and ``VSS`` are the 15 M9 straps of each rail, 1.6 um wide at a pitch of 19.968 um. The core's grid lands on
+  them from above. The block has no other supply pin.
+- The static drop of this level, fed at its own M9 pins, was 1.35% of VDD (9.48 mV, at ``u_slot_ram_02``) and 1.34% on
+  VSS (9.39 mV) in S10, under the workload at TT. The drops of the levels add, so the core and chip grids share what is
+  left of the 2.5% a rail, about 1.15%, or 8 mV at 0.7 V.
+- The block drew 110.8 mW at TT over the workload in S10, 82.1 mW of it in the macros, whose figures are the
+  specification's estimates.
+
+Tracks, keep-outs and blockages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- M1 to M6 and M8 are obstructed over the whole block. Over the block the core routes only on the free M7 tracks, and
+  M9 carries the block's supply pins with no obstruction.
+- Every third M7 track is free over the full height, 1,566 of 4,698, as the section Reserved M7 tracks gives them. The
+  core's buses use these tracks and no other M7 track over the block.
+- The block's rows stop 2.16 um inside its die edge on every side, so its own cells stay clear of the pins and of a
+  neighbour's cells that abut the edge.
+- The implant layers carry one obstruction each over the whole block, as OpenROAD writes them.
+
+Scan and BIST
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - value
+   * - chains
+     - eight, ``scan_in[7:0]`` to ``scan_out[7:0]``, 886 to 890 flops each (7,116 in all)
+   * - order in a chain
+     - the ring flops of its strip first, then the core flops. Chains 3 and 4 hold 41 and 5 ring flops and one lockup
+       latch each after the last ring flop
+   * - shift
+     - ``scan_en`` high, ``test_mode`` high, ``clk`` and ``ring_clk`` both at 100 MHz in phase from one tester source
+   * - lockup latch
+     - ``DLLx1``, open while ``ring_clk`` is low, so a bit from a ring flop waits half a shift cycle
+   * - unscanned flops
+     - the four reset synchronizer flops, which have an asynchronous reset
+   * - inversion
+     - none at ``scan_out``, each chain holding an even number of inverting stages
+   * - BIST
+     - over the ring, as the section BIST over the ring gives it packet by packet, 1,131 ring cycles a run
+
 Limits
 ------
 
