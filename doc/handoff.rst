@@ -1031,6 +1031,51 @@ Scan and BIST
    * - BIST
      - over the ring, as the section BIST over the ring gives it packet by packet, 1,131 ring cycles a run
 
+Estimates and thin margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some figures of this note rest on estimates.
+
+- The macros have a typical timing view only. Both corners read it under the SDC's 10% derate on the macro cells, so every
+  path into or out of a macro is an estimate at SS and at FF.
+- The macro power, 82.1 mW of the 110.8 mW, comes from the specification's figures for the macros and not from a model
+  of their own.
+- The design rule deck ran on 100 of the die's 496 windows in S10, as sign-off draws them. The other windows were not
+  checked.
+- The drop is static, with ideal supplies at the block's own M9 pins.
+
+The thinnest margins of S10 are these. A flat check of the chip should look at them first, since hold inside a block
+can read a few picoseconds worse in flat timing than alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - margin
+     - slack
+     - path
+   * - hold at FF
+     - +1.9 ps
+     - ``u_fill_engine.write_ops[429]`` into ``wd_in[45]`` of the op-slot macro ``u_slot_ram_14``
+   * - hold at FF in BIST mode
+     - +2.6 ps
+     - ``fetch_va[31]`` into ``u_aligner.window_va[31]``, a west port path
+   * - setup at SS
+     - +8.8 ps
+     - ``u_line_cache.hit_queue_count[0]`` into ``u_tag_lookup.way_valid[5]``, inside the tag lookup
+   * - hold at SS
+     - +20.9 ps
+     - ``scan_in[6]`` into the scan input of ``line_ops[500]``
+   * - output hold at FF
+     - +42.1 ps
+     - ``ring_out_valid`` from its own register
+   * - macro pins at SS
+     - +53.7 ps against the 30 ps the plan asks
+     - the worst path into or out of a macro, from ``make check-sram-pins``
+   * - port clock spread at SS
+     - 21.7 ps against at most 53.3 ps
+     - ``clk`` at the 1,962 port registers
+
 Limits
 ------
 
