@@ -13,11 +13,14 @@ define views_run
 	@/usr/bin/time -o $(VIEWS_BUILD)/log/$(1).time -f "$(1): %e s, %M kB" $(2) > $(VIEWS_BUILD)/log/$(1).log 2>&1 || { tail -n 30 $(VIEWS_BUILD)/log/$(1).log; echo "$(1) failed, see $(VIEWS_BUILD)/log/$(1).log"; exit 1; }
 endef
 
-VIEWS := $(addprefix $(VIEWS_BUILD)/,uoc.gds uoc.lef uoc_SS.lib uoc_FF.lib uoc.v uoc.spef uoc.sdc)
+VIEWS_MODES := func shift bist
+VIEWS_CORNERS := SS TT FF
+VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/uoc_$(mode)_$(corner).sdc))
+VIEWS := $(addprefix $(VIEWS_BUILD)/,uoc.gds uoc.lef uoc_SS.lib uoc_FF.lib uoc.v uoc.spef) $(VIEWS_CONSTRAINTS)
 
-.PHONY: views check-views-cases views-clean
+.PHONY: views check-views-cases check-views-timing-cases views-clean
 
-# Three sessions at one thread each, so 'make -j3 views' keeps to three threads.
+# Every session takes one thread, so 'make -jN views' keeps to N threads.
 views: $(VIEWS) check-views-cases
 	@cat $(VIEWS_BUILD)/log/*.time
 
@@ -38,8 +41,26 @@ $(VIEWS_BUILD)/uoc.v: $(VIEWS_INPUT)/final.v | $(VIEWS_BUILD)/log
 $(VIEWS_BUILD)/uoc.spef: $(VIEWS_INPUT)/final.spef | $(VIEWS_BUILD)/log
 	$(call views_run,parasitics,cp $< $@)
 
-$(VIEWS_BUILD)/uoc.sdc: flow/constraints/uoc_func.sdc | $(VIEWS_BUILD)/log
-	$(call views_run,constraints,cp $< $@)
+# CONSTRAINTS
+# One session a mode and corner reads the layout as sign-off does and writes the mode's SDC with each
+# port budget counted from the clock pin of the register that sign-off takes at that corner. The view
+# takes its place once every at_mean_arrival of the SDC has its pin.
+VIEWS_CONSTRAINTS_INPUTS := $(VIEWS_INPUT)/final.odb $(VIEWS_INPUT)/final.spef flow/views.tcl flow/setup.tcl
+
+define views_constraints
+	$(call views_run,constraints_$(1)_$(2),$(VIEWS_SESSION) VIEWS_VIEW=constraints VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEWS_INPUT)/final.spef $(VIEWS_OPENROAD) flow/views.tcl)
+	@grep -E "^(reference|constraints) " $(VIEWS_BUILD)/log/constraints_$(1)_$(2).log || exit 1
+	@mv $(VIEWS_BUILD)/work/uoc_$(1)_$(2).sdc $(VIEWS_BUILD)/
+endef
+
+$(VIEWS_BUILD)/uoc_func_%.sdc: flow/constraints/uoc_func.sdc $(VIEWS_CONSTRAINTS_INPUTS) | $(VIEWS_BUILD)/log
+	$(call views_constraints,func,$*)
+
+$(VIEWS_BUILD)/uoc_shift_%.sdc: flow/constraints/uoc_shift.sdc $(VIEWS_CONSTRAINTS_INPUTS) | $(VIEWS_BUILD)/log
+	$(call views_constraints,shift,$*)
+
+$(VIEWS_BUILD)/uoc_bist_%.sdc: flow/constraints/uoc_bist.sdc $(VIEWS_CONSTRAINTS_INPUTS) | $(VIEWS_BUILD)/log
+	$(call views_constraints,bist,$*)
 
 # ABSTRACT
 # The stock abstract and the reserved tracks come from the database. abstract.py checks the signal
@@ -95,6 +116,39 @@ check-views-cases: | $(VIEWS_BUILD)/log
 		else \
 			cat $$log; echo "case $$name: failed without the expected message"; exit 1; \
 		fi; \
+	done
+
+# TIMING CASES
+# Each case edits one line of a written view SDC by its sed script, and check-views-timing, narrowed to
+# that mode and corner, must fail it with the message given. They need the sign-off run's report, so
+# they are not part of 'views'.
+VIEWS_TIMING_CASES := \
+	timing_budget:shift_SS:shift.SS.setup:.*MISS.over.1.ps
+
+check-views-timing-cases: | $(VIEWS_BUILD)/log
+	@for entry in $(VIEWS_TIMING_CASES); do
+		name=$${entry%%:*}; rest=$${entry#*:}; pair=$${rest%%:*}; expected=$${rest#*:}
+		folder=$(VIEWS_BUILD)/cases/$$name
+		log=$(VIEWS_BUILD)/log/case_$$name.log
+		rm -rf $$folder
+		mkdir -p $$folder/views
+		ln -s $(abspath $(VIEWS_BUILD))/uoc.v $(abspath $(VIEWS_BUILD))/uoc.spef $$folder/views/
+		sed -f tests/cases/views_$$name.sed $(VIEWS_BUILD)/uoc_$$pair.sdc > $$folder/views/uoc_$$pair.sdc || exit 1
+		changed=$$(diff $(VIEWS_BUILD)/uoc_$$pair.sdc $$folder/views/uoc_$$pair.sdc | grep -c "^>")
+		if [ "$$changed" != 1 ]; then
+			echo "case $$name: the edit changed $$changed lines of uoc_$$pair.sdc, not one"; exit 1
+		fi
+		$(MAKE) --no-print-directory check-views-timing CHECKS_VIEWS=$$folder/views CHECKS_WORK=$$folder \
+			CHECKS_VIEWS_ONLY="^$$pair" > $$log 2>&1
+		status=$$?
+		if [ $$status -eq 0 ]; then
+			cat $$log; echo "case $$name: the check passed a bad view"; exit 1
+		elif grep -q -E "$$expected" $$log && grep -q "^check-views-timing: FAIL" $$log; then
+			grep -E "$$expected|^check-views-timing: " $$log
+			echo "case $$name: failed as required"
+		else
+			cat $$log; echo "case $$name: failed without the expected message"; exit 1
+		fi
 	done
 
 views-clean:

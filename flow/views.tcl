@@ -39,6 +39,88 @@ if {$view eq "readback"} {
     exit
 }
 
+if {$view eq "constraints"} {
+    # RESOLVED CONSTRAINTS
+    # The session reads the layout as sign-off does: the kit's Liberty of the corner, the database, the
+    # SPEF, then the mode's SDC with the tree built. Each at_mean_arrival of the SDC then holds the
+    # register that sign-off takes as its reference, and the view names that register's clock pin.
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    set source flow/constraints/uoc_$mode.sdc
+    set spef $::env(VIEWS_SPEF)
+
+    # libraries
+    # Sign-off reads the first file of each group in RVT, LVT and SLVT, and the macros' typical views.
+    suppress_message STA 1212
+    foreach flavour {RVT LVT SLVT} {
+        foreach group $cell_groups {
+            set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
+            if {![llength $files]} {
+                error "no $group $flavour Liberty at $corner in $platform/lib/NLDM"
+            }
+            read_liberty [lindex $files 0]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $platform/lib/NLDM/$master.lib
+    }
+    read_db $input/final.odb
+    read_spef $spef
+
+    set ::clock_tree_built 1
+    read_constraints $source
+
+    # reference pins
+    set file [open $source]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set written {}
+    set resolved 0
+    foreach line $lines {
+        if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+            lappend written "# Each budget counts from the clock pin of the register nearest its clock's mean arrival at $corner."
+            continue
+        }
+        if {[regexp {^(\s*)set (\w+) \[at_mean_arrival (\w+)\]\s*$} $line -> indent name clock]} {
+            set words [set ::$name]
+            if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+                error "$source: at_mean_arrival $clock gave '$words', with no reference pin"
+            }
+            set pin [get_full_name [lindex $words 3]]
+            if {[llength [get_pins -quiet $pin]] != 1} {
+                error "$source: the reference pin $pin of $clock does not name one pin"
+            }
+            set mean [mean_clock_arrival $clock]
+            lappend written [format "%s# %s at %s: mean arrival %.1f ps at its registers" $indent $clock $corner $mean]
+            lappend written "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+            puts [format "reference %s %s %s: %s, mean arrival %.1f ps" $mode $corner $clock $pin $mean]
+            incr resolved
+            continue
+        }
+        if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\s} $line]} {
+            error "$source: cannot resolve '$line'"
+        }
+        lappend written $line
+    }
+    if {!$resolved} {
+        error "$source: no at_mean_arrival to resolve"
+    }
+
+    # The helper propagates the clocks once the tree is built, and sign-off analyses on chip variation.
+    # Both are stated here, since the view no longer sources the helper.
+    lappend written "" "# CLOCK TREE" "# The tree is built, so both clocks are propagated, as sign-off times them." \
+        "set_propagated_clock \[all_clocks\]" "" "# ANALYSIS" \
+        "# Each check takes the late derate on its slow side and the early one on its fast side." \
+        "set_operating_conditions -analysis_type on_chip_variation"
+
+    set file [open $work/uoc_${mode}_$corner.sdc w]
+    puts $file "# Written by flow/views.tcl from $source, for the final layout at $corner."
+    puts $file [join $written \n]
+    close $file
+    puts "constraints $mode $corner: $resolved clock references resolved"
+    exit
+}
+
 read_db $input/final.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
