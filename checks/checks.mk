@@ -385,11 +385,32 @@ check-handoff-sequence:
 	grep -E "^(built in|run [0-9]+:)" $$log
 	$(call checks_verdict,check-handoff-sequence,$$log)
 
+# VIEW TIMING
+# Each mode and corner of the hand-off views is timed in an OpenSTA session of its own, from the view
+# netlist, SPEF and SDC with the kit's Liberty as sign-off reads it. Its worst setup and hold must lie
+# within 1 ps of those in the sign-off run's report, so the check runs after 'signoff run'.
+# CHECKS_VIEWS_ONLY picks modes and corners by MODE_CORNER while working on the views.
+CHECKS_VIEWS ?= build/views
+CHECKS_SIGNOFF_REPORT ?= build/signoff/uoc/report.json
+CHECKS_VIEWS_ONLY ?= .
+CHECKS_VIEWS_JOBS := 3
+CHECKS_VIEWS_MACROS := fakeram_256x64 fakeram7_64x256
+
+.PHONY: check-views-timing
+check-views-timing:
+	@mkdir -p $(CHECKS_WORK)/views_timing
+	log=$(CHECKS_WORK)/views_timing/check.log
+	python3 checks/views_timing.py $(CHECKS_SIGNOFF_REPORT) $(CHECKS_VIEWS) $(CHECKS_WORK)/views_timing \
+		--macros $(CHECKS_VIEWS_MACROS) --only '$(CHECKS_VIEWS_ONLY)' --jobs $(CHECKS_VIEWS_JOBS) > $$log 2>&1
+	status=$$?
+	grep -v "^check-views-timing: " $$log
+	$(call checks_verdict,check-views-timing,$$log)
+
 # ALL CHECKS
 # Every check runs, and the target fails if any of them did. The hand-off sequence is judged on the log
 # of check-march, so on the netlist under check.
 CHECKS_ALL := check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
-	check-depths check-handoff-sequence
+	check-depths check-handoff-sequence check-views-timing
 
 checks:
 	@failed=0
