@@ -1,4 +1,5 @@
 import argparse
+import collections
 import concurrent.futures
 import itertools
 import json
@@ -34,6 +35,35 @@ def spef_difference(view, signoff):
             if one != other and not (one and other and one.startswith(b"*DATE") and other.startswith(b"*DATE")):
                 return f"line {number}"
     return "" if number else "both empty"
+
+
+def statements(path):
+    """The commands of an SDC that write_sdc wrote, each joined over its continued lines."""
+    joined = []
+    for line in path.read_text().splitlines():
+        if joined and joined[-1].endswith("\\"):
+            joined[-1] = joined[-1][:-1] + line.strip()
+        else:
+            joined.append(line)
+    return collections.Counter(line for line in joined if line.strip() and not line.startswith("#"))
+
+
+def sdc_difference(view, signoff):
+    """A command that only one of the two constraints as read holds; empty when they agree.
+
+    write_sdc lists some objects, such as the macros' library cells, in an order that changes between
+    sessions, so the commands are compared as a set with their counts."""
+    ours = statements(view)
+    theirs = statements(signoff)
+    if not ours:
+        return "an empty file"
+    only_ours = sorted((ours - theirs).elements())
+    only_theirs = sorted((theirs - ours).elements())
+    if only_ours:
+        return f"'{only_ours[0]}', which sign-off's lacks ({len(only_ours)} such commands)"
+    if only_theirs:
+        return f"'{only_theirs[0]}', which the view's lacks ({len(only_theirs)} such commands)"
+    return ""
 
 
 def session(arguments, mode, corner):
@@ -138,7 +168,7 @@ def main():
         statuses = dict(zip(pairs, pool.map(lambda pair: session(arguments, *pair), pairs)))
 
     # COMPARISON
-    compared = missed = 0
+    compared = missed = agreed = 0
     rows = []
     for mode, corner in pairs:
         log = arguments.work / f"{mode}_{corner}.log"
@@ -152,6 +182,19 @@ def main():
             problems.append(f"{mode} {corner}: the session ended with status {status}, {reason or 'figures printed'}"
                             + (f": {errors[0]}" if errors else "") + f", see {log}")
             continue
+        # The timer's state after reading must equal sign-off's, derates and exceptions included, which the
+        # worst slacks alone would not show where no worst path passes them.
+        read = arguments.work / f"{mode}_{corner}_read.sdc"
+        effective = arguments.report.parent / "timing" / mode / corner / "effective.sdc"
+        try:
+            difference = sdc_difference(read, effective)
+        except OSError as error:
+            problems.append(f"{mode} {corner}: cannot compare the constraints as read with sign-off's: {error}")
+        else:
+            if difference:
+                problems.append(f"{mode} {corner}: the constraints as read differ from sign-off's {effective}: {difference}")
+            else:
+                agreed += 1
         for check in ("setup", "hold"):
             signoff = timed[(mode, corner)].get(check)
             if not isinstance(signoff, (int, float)):
@@ -170,10 +213,12 @@ def main():
     total = 2 * len(pairs)
     if problems or missed:
         parts = ([f"{missed} of {total} figures more than {LIMIT_PS:g} ps from sign-off"] if missed else []) \
-            + ([f"{len(problems)} inputs, sessions or figures missing"] if problems else [])
+            + ([f"{len(problems)} fault{'s' if len(problems) > 1 else ''} in inputs, constraints, sessions or figures"]
+               if problems else [])
         fail(", ".join(parts))
         return 1
-    print(f"check-views-timing: PASS {compared} of {total} figures within {LIMIT_PS:g} ps of sign-off ({where()})")
+    print(f"check-views-timing: PASS {compared} of {total} figures within {LIMIT_PS:g} ps of sign-off, constraints as read "
+          f"equal to sign-off's in {agreed} of {len(pairs)} ({where()})")
     return 0
 
 

@@ -102,3 +102,9 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 4 > $work/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 4 > $work/${mode}_${corner}_hold.rpt
 puts [format "view %s %s: setup %.6f ns, hold %.6f ns" $mode $corner $setup $hold]
+
+# CONSTRAINTS AS READ
+# Written as sign-off writes its own, in ns, so that the two compare line by line.
+set_cmd_units -time ns -capacitance fF -resistance kohm
+write_sdc -no_timestamp -digits 6 $work/${mode}_${corner}_read.sdc
+puts "constraints: written to $work/${mode}_${corner}_read.sdc"

@@ -119,11 +119,13 @@ check-views-cases: | $(VIEWS_BUILD)/log
 	done
 
 # TIMING CASES
-# Each case edits one line of a written view SDC by its sed script, and check-views-timing, narrowed to
-# that mode and corner, must fail it with the message given. They need the sign-off run's report, so
-# they are not part of 'views'.
+# Each case makes one change to a written view SDC by its sed script, and check-views-timing, narrowed
+# to that mode and corner, must fail it with the message given. They need the sign-off run's report, so
+# they are not part of 'views'. On R6 the missing macro derate leaves every worst slack as it was, and
+# only the comparison of the constraints as read finds it.
 VIEWS_TIMING_CASES := \
-	timing_budget:shift_SS:shift.SS.setup:.*MISS.over.1.ps
+	timing_budget:shift_SS:shift.SS.setup:.*MISS.over.1.ps \
+	timing_derate:func_SS:func.SS:.the.constraints.as.read.differ
 
 check-views-timing-cases: | $(VIEWS_BUILD)/log
 	@for entry in $(VIEWS_TIMING_CASES); do
@@ -134,9 +136,9 @@ check-views-timing-cases: | $(VIEWS_BUILD)/log
 		mkdir -p $$folder/views
 		ln -s $(abspath $(VIEWS_BUILD))/uoc.v $(abspath $(VIEWS_BUILD))/uoc.spef $$folder/views/
 		sed -f tests/cases/views_$$name.sed $(VIEWS_BUILD)/uoc_$$pair.sdc > $$folder/views/uoc_$$pair.sdc || exit 1
-		changed=$$(diff $(VIEWS_BUILD)/uoc_$$pair.sdc $$folder/views/uoc_$$pair.sdc | grep -c "^>")
-		if [ "$$changed" != 1 ]; then
-			echo "case $$name: the edit changed $$changed lines of uoc_$$pair.sdc, not one"; exit 1
+		changes=$$(diff $(VIEWS_BUILD)/uoc_$$pair.sdc $$folder/views/uoc_$$pair.sdc | grep -c "^[0-9]")
+		if [ "$$changes" != 1 ]; then
+			echo "case $$name: the edit made $$changes changes to uoc_$$pair.sdc, not one"; exit 1
 		fi
 		$(MAKE) --no-print-directory check-views-timing CHECKS_VIEWS=$$folder/views CHECKS_WORK=$$folder \
 			CHECKS_VIEWS_ONLY="^$$pair" > $$log 2>&1
