@@ -67,7 +67,12 @@ if {$view eq "constraints"} {
     read_db $input/final.odb
     read_spef $spef
 
-    set ::clock_tree_built 1
+    # A stand-in from before the tree counts its budgets from the ideal clock edges.
+    if {$::env(VIEWS_CLOCKS) ni {propagated ideal}} {
+        error "VIEWS_CLOCKS is $::env(VIEWS_CLOCKS), expected propagated or ideal"
+    }
+    set propagated [expr {$::env(VIEWS_CLOCKS) eq "propagated"}]
+    set ::clock_tree_built $propagated
     read_constraints $source
 
     # reference pins
@@ -78,11 +83,22 @@ if {$view eq "constraints"} {
     set resolved 0
     foreach line $lines {
         if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
-            lappend written "# Each budget counts from the clock pin of the register nearest its clock's mean arrival at $corner."
+            if {$propagated} {
+                lappend written "# Each budget counts from the clock pin of the register nearest its clock's mean arrival at $corner."
+            }
             continue
         }
         if {[regexp {^(\s*)set (\w+) \[at_mean_arrival (\w+)\]\s*$} $line -> indent name clock]} {
             set words [set ::$name]
+            if {!$propagated} {
+                if {$words ne [list -clock $clock]} {
+                    error "$source: at_mean_arrival $clock gave '$words' with ideal clocks"
+                }
+                lappend written "${indent}# $clock is ideal, before the tree" "${indent}set $name \[list -clock $clock\]"
+                puts "reference $mode $corner $clock: the ideal clock edge"
+                incr resolved
+                continue
+            }
             if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
                 error "$source: at_mean_arrival $clock gave '$words', with no reference pin"
             }
@@ -108,13 +124,16 @@ if {$view eq "constraints"} {
 
     # The helper propagates the clocks once the tree is built, and sign-off analyses on chip variation.
     # Both are stated here, since the view no longer sources the helper.
-    lappend written "" "# CLOCK TREE" "# The tree is built, so both clocks are propagated, as sign-off times them." \
-        "set_propagated_clock \[all_clocks\]" "" "# ANALYSIS" \
+    if {$propagated} {
+        lappend written "" "# CLOCK TREE" "# The tree is built, so both clocks are propagated, as sign-off times them." \
+            "set_propagated_clock \[all_clocks\]"
+    }
+    lappend written "" "# ANALYSIS" \
         "# Each check takes the late derate on its slow side and the early one on its fast side." \
         "set_operating_conditions -analysis_type on_chip_variation"
 
     set file [open $work/uoc_${mode}_$corner.sdc w]
-    puts $file "# Written by flow/views.tcl from $source, for the final layout at $corner."
+    puts $file "# Written by flow/views.tcl from $source, for the final layout at $corner[expr {$propagated ? "" : " with ideal clocks"}]."
     puts $file [join $written \n]
     close $file
     puts "constraints $mode $corner: $resolved clock references resolved"
