@@ -34,11 +34,92 @@ Views
      - the scan-inserted netlist, without taps, fillers and decaps
      - a copy of the flow's final netlist
    * - ``uoc.spef``
-     - the block's extracted parasitics, from the kit's extraction rules
-     - a copy of the flow's final SPEF
-   * - ``uoc.sdc``
-     - the functional constraints with the port budgets
-     - a copy of ``flow/constraints/uoc_func.sdc``
+     - the block's extracted parasitics, from the kit's extraction rules, for every corner
+     - a copy of the flow's final SPEF, equal to sign-off's extraction
+   * - ``uoc_MODE_CORNER.sdc``
+     - the constraints of mode ``func``, ``shift`` or ``bist`` at SS, TT or FF, each port budget counted from a named
+       register's clock pin
+     - the mode's SDC under ``flow/constraints``, resolved by ``flow/views.tcl`` in a session of the corner
+
+Constraints
+~~~~~~~~~~~
+
+Each of the nine SDC views is the committed SDC of its mode with the port budgets resolved for one corner. The committed
+SDC counts every budget from ``at_mean_arrival``, the sign-off helper that returns ``-clock CLOCK -reference_pin PIN`` for
+the register whose clock arrival lies nearest the mean over the block's registers. The view writes that pin out.
+
+- Each input and output delay keeps its clock and its number, and takes ``-reference_pin`` on the clock pin of that
+  register. The budget thus counts from the arrival that sign-off counts from.
+- The register differs by corner, so each corner has a file of its own. A comment above each reference gives the clock's
+  mean arrival at that corner.
+- The view sources nothing. Its names are those of ``uoc.v``, so it reads with the view netlist alone.
+- Sign-off propagates every clock once the tree is built and analyses on chip variation, outside the SDC. The view states
+  both, with ``set_propagated_clock [all_clocks]`` and ``set_operating_conditions -analysis_type on_chip_variation``.
+- The derates stay as the SDC sets them, 5% early and late on cells and nets, and 10% on the delays of the two fakeram
+  macros, whose only view is typical. Sign-off adds no derate of its own.
+- The driving cell ``BUFx2_ASAP7_75t_R`` on every input, the clocks included, and the 5 fF load on every output stay,
+  since sign-off times with them. A top that times the block flat replaces them with its own drivers and loads.
+
+On layout R6 the nine sessions of ``make views`` picked the registers below, the same in all three modes. They are the
+registers that sign-off run S10 names in its constraints as read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 10 34 10
+
+   * - corner
+     - ``clk`` reference pin
+     - mean
+     - ``ring_clk`` reference pin
+     - mean
+   * - SS
+     - ``u_uop_queue.entry_op[6][45]$_SDFFCE_PN0P_/CLK``
+     - 297.1 ps
+     - ``u_ring_node.done_synchronized$_SDFF_PP0_/CLK``
+     - 75.8 ps
+   * - TT
+     - ``u_build_path.align_raw[40]$_SDFFE_PP0P_/CLK``
+     - 219.2 ps
+     - ``u_ring_node.u_done_synchronizer.first_stage$_SDFF_PP0_/CLK``
+     - 54.7 ps
+   * - FF
+     - ``u_build_path.decode_uop[78]$_SDFFE_PP0P_/CLK``
+     - 175.5 ps
+     - ``u_ring_node.u_done_synchronizer.first_stage$_SDFF_PP0_/CLK``
+     - 42.8 ps
+
+We keep the reference pin rather than a number. A number would stand for the register's clock arrival, which differs
+between the early and the late side of each check under the derates, and the timer would then hold other constraints than
+sign-off's. With the pin, the constraints as read equal sign-off's command for command, which the timing check below
+confirms for every mode and corner.
+
+Parasitics
+~~~~~~~~~~
+
+``uoc.spef`` is the flow's final extraction, and it serves every corner. ASAP7 has one set of extraction rules, and
+sign-off extracts the layout again with the same rules and cut resistances for SS, TT and FF. On R6 its three files equal
+``uoc.spef`` line for line apart from the ``*DATE`` line, and the timing check compares them again on every run. The views
+therefore keep one SPEF and are still written before ``signoff run``. Should the two extractions ever part, the check fails,
+and the views would then have to ship sign-off's file of each corner and be written after the run.
+
+Timing the block
+~~~~~~~~~~~~~~~~
+
+OpenSTA times the block from the views alone, one mode and corner a session, as ``checks/views_timing.tcl`` does:
+
+#. Read the kit's Liberty of the corner as sign-off reads it. For RVT, LVT and SLVT in turn, that is the first file by name
+   of each group AO, INVBUF, OA, SEQ and SIMPLE, so ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120`` and not its 250407 twin.
+   The macros' typical views ``fakeram_256x64.lib`` and ``fakeram7_64x256.lib`` follow.
+#. ``read_verilog uoc.v`` and ``link_design uoc``. On R6 each of the 71,158 instances has its Liberty cell.
+#. ``read_sdc uoc_MODE_CORNER.sdc``.
+#. ``sta::set_recovery_removal_checks_enabled 1`` and ``sta::set_gated_clk_checks_enabled 1``. Sign-off times recovery,
+   removal and clock gating too, and these are settings of the timer, not of the SDC. At func and SS on R6 they changed
+   neither worst slack.
+#. ``read_spef uoc.spef``. The 677 dummy loads of the clock tree drive no net and stay unannotated. Every other driver is
+   annotated.
+#. ``report_worst_slack -max`` and ``report_worst_slack -min``.
+
+A session took 36 s and 1.1 GB at one thread on R6.
 
 Normal use
 ----------
@@ -82,9 +163,9 @@ Making the views
 ----------------
 
 ``make views`` starts from the flow's final database, DEF, netlist, SPEF and GDS, and so builds the flow first where its
-stamps ask for it. Each timing model and the abstract come from a fresh OpenROAD session, and the other views are copies. The
-target fails if any of its checks fails. The abstract and the two timing models are written under ``work/`` and take their
-place only once their checks have passed.
+stamps ask for it. Each timing model, each SDC view and the abstract come from a fresh OpenROAD session, and the other views
+are copies. The target fails if any of its checks fails. The abstract, the two timing models and the nine SDC views are
+written under ``work/`` and take their place only once their checks have passed.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +185,11 @@ place only once their checks have passed.
      - where the views go, with ``log/`` and ``work/``
    * - ``VIEWS_THREADS``
      - 1
-     - threads of each session. ``make -j3 views`` runs the three sessions side by side on three threads.
+     - threads of each session. ``make -j4 views`` runs four sessions side by side on four threads.
    * - ``VIEWS_CLOCKS``
      - ``propagated``
-     - ``ideal`` only for a stand-in database from before the clock tree
+     - ``ideal`` only for a stand-in database from before the clock tree, whose SDC views then count from the ideal clock
+       edges
 
 Every step writes its wall time and peak memory to ``log/STEP.time``, and the target prints them at the end. On a placed
 stand-in database of the block (about 70,000 cells), with ``make -j3``, we measured:
@@ -151,6 +233,202 @@ stand-in database of the block (about 70,000 cells), with ``make -j3``, we measu
 
 The whole target took 61 s there, since the two timing sessions run beside the abstract. A routed database with its SPEF is
 larger, so we expect the timing sessions to take longer.
+
+On layout R6 (routed, filled, extracted) with ``make -j4``, the whole target took 3 min 31 s. Each of the nine constraint
+sessions took 54 to 69 s and 1.45 GB, and each timing model session 75 s and 1.42 GB.
+
+SDC views
+~~~~~~~~~
+
+One session a mode and corner writes ``uoc_MODE_CORNER.sdc`` from ``flow/constraints/uoc_MODE.sdc``.
+
+- It reads the kit's Liberty of the corner as sign-off does (see "Timing the block"), then the final database and the final
+  SPEF, and then the mode's SDC with ``::clock_tree_built`` set.
+- Each ``set NAME [at_mean_arrival CLOCK]`` of the SDC becomes ``set NAME [list -clock CLOCK -reference_pin [get_pins
+  {PIN}]]``, with the pin that the call returned in the session and the clock's mean arrival in a comment above it.
+- The ``source`` of the sign-off helper gives way to a comment. Any other ``source``, or any other use of the helper, stops
+  the session, since the view could not be read without it.
+- The session stops if a clock has no reference pin once the tree is built, or if the pin's name does not find exactly one
+  pin again.
+- The view ends with ``set_propagated_clock [all_clocks]`` and ``set_operating_conditions -analysis_type
+  on_chip_variation``.
+
+Check of the view timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views-timing`` is one of ``make checks``, which the ``signoff`` target runs after ``signoff run``, since it
+compares the views with that run. ``checks/views_timing.py`` runs one session of ``checks/views_timing.tcl`` for each mode
+and corner, at most three side by side at one thread each, with a time-out of 20 minutes.
+
+- Every mode and corner in the sign-off report needs its view SDC, and every view SDC needs its figures in the report.
+- The session's worst setup and hold must lie within 1 ps of ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``
+  in the report.
+- The session writes its constraints as read with ``write_sdc`` in ns, as sign-off writes its ``effective.sdc``, and the two
+  must hold the same commands. The order is left aside, since ``write_sdc`` lists the two macros' library cells in either
+  order from one session to the next.
+- ``uoc.spef`` must equal sign-off's extraction of each corner under ``parasitics/``, the ``*DATE`` line aside.
+- A missing view, report or file of the sign-off run, a session that fails or runs out of time, and a figure line that is
+  missing or unparsed each fail the check.
+
+``CHECKS_VIEWS`` and ``CHECKS_SIGNOFF_REPORT`` name other views and another run, and ``CHECKS_VIEWS_ONLY`` takes a regular
+expression on ``MODE_CORNER`` to narrow the check while working on one view.
+
+On layout R6 against sign-off run S10 the check passed in 112 s, with the constraints as read equal to sign-off's in all nine
+modes and corners and ``uoc.spef`` equal to S10's extraction at SS, TT and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 22 22 22
+
+   * - mode
+     - corner
+     - figure
+     - sign-off S10
+     - view
+     - difference
+   * - func
+     - SS
+     - setup
+     - 8.838 ps
+     - 8.838 ps
+     - +0.000 ps
+   * - func
+     - SS
+     - hold
+     - 20.857 ps
+     - 20.857 ps
+     - +0.000 ps
+   * - func
+     - TT
+     - setup
+     - 142.156 ps
+     - 142.156 ps
+     - +0.000 ps
+   * - func
+     - TT
+     - hold
+     - 12.563 ps
+     - 12.563 ps
+     - +0.000 ps
+   * - func
+     - FF
+     - setup
+     - 198.167 ps
+     - 198.167 ps
+     - +0.000 ps
+   * - func
+     - FF
+     - hold
+     - 1.932 ps
+     - 1.932 ps
+     - +0.000 ps
+   * - shift
+     - SS
+     - setup
+     - 4433.334 ps
+     - 4433.334 ps
+     - +0.000 ps
+   * - shift
+     - SS
+     - hold
+     - 20.857 ps
+     - 20.857 ps
+     - +0.000 ps
+   * - shift
+     - TT
+     - setup
+     - 4555.484 ps
+     - 4555.484 ps
+     - +0.000 ps
+   * - shift
+     - TT
+     - hold
+     - 12.563 ps
+     - 12.563 ps
+     - +0.000 ps
+   * - shift
+     - FF
+     - setup
+     - 4617.455 ps
+     - 4617.455 ps
+     - +0.000 ps
+   * - shift
+     - FF
+     - hold
+     - 1.932 ps
+     - 1.932 ps
+     - +0.000 ps
+   * - bist
+     - SS
+     - setup
+     - 8.838 ps
+     - 8.838 ps
+     - +0.000 ps
+   * - bist
+     - SS
+     - hold
+     - 20.857 ps
+     - 20.857 ps
+     - +0.000 ps
+   * - bist
+     - TT
+     - setup
+     - 142.156 ps
+     - 142.156 ps
+     - +0.000 ps
+   * - bist
+     - TT
+     - hold
+     - 12.563 ps
+     - 12.563 ps
+     - +0.000 ps
+   * - bist
+     - FF
+     - setup
+     - 198.167 ps
+     - 198.167 ps
+     - +0.000 ps
+   * - bist
+     - FF
+     - hold
+     - 2.569 ps
+     - 2.569 ps
+     - +0.000 ps
+
+All 18 figures agree to the femtosecond that the report gives.
+
+The comparison of the constraints came in after a trial. With the macros' 10% derates left out of the func views at SS and
+FF, both worst slacks at both corners stayed exactly those of S10, since no worst path of R6 passes a macro's own delay.
+
+Each case below changes one line of a written view by its sed script under ``tests/cases/``. ``make check-views-timing-cases``
+runs the check on it, narrowed to that mode and corner, and requires a failure with the message given. It reads the sign-off
+report, so it is not part of ``make views``. On R6 and S10 both cases failed as required, each in under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 34 28
+
+   * - case
+     - view
+     - fault
+     - message
+   * - ``views_timing_budget``
+     - ``uoc_shift_SS.sdc``
+     - the core inputs' setup budget 5,005 ps for 5,000
+     - ``shift SS setup``, difference -5.000 ps, MISS over 1 ps
+   * - ``views_timing_derate``
+     - ``uoc_func_SS.sdc``
+     - the macros' late derate left out
+     - the constraints as read differ from sign-off's
+
+What the check leaves open:
+
+- It compares worst slacks, not the slack of each endpoint. The comparison of the constraints and of the SPEF covers what
+  the timer holds besides the netlist, but ``uoc.v`` is held to sign-off's database only through the worst slacks. A change
+  of the netlist off every worst path would pass.
+- It does not time the two timing models, ``uoc_SS.lib`` and ``uoc_FF.lib``, against sign-off.
+- It runs OpenSTA's ``sta`` on the netlist, where sign-off runs OpenROAD on the database. The two agreed on R6, and a later
+  difference between their versions would show as a miss.
 
 Abstract
 --------
