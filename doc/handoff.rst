@@ -234,8 +234,8 @@ stand-in database of the block (about 70,000 cells), with ``make -j3``, we measu
 The whole target took 61 s there, since the two timing sessions run beside the abstract. A routed database with its SPEF is
 larger, so we expect the timing sessions to take longer.
 
-On layout R6 (routed, filled, extracted) with ``make -j4``, the whole target took 3 min 31 s. Each of the nine constraint
-sessions took 54 to 69 s and 1.45 GB, and each timing model session 75 s and 1.42 GB.
+On layout R6 (routed, filled, extracted) with ``make -j4``, the whole target took 2 min 41 s. Each of the nine constraint
+sessions took 45 to 53 s and 1.45 GB, and each timing model session 62 s and 1.42 GB.
 
 SDC views
 ~~~~~~~~~
@@ -273,7 +273,7 @@ and corner, at most three side by side at one thread each, with a time-out of 20
 ``CHECKS_VIEWS`` and ``CHECKS_SIGNOFF_REPORT`` name other views and another run, and ``CHECKS_VIEWS_ONLY`` takes a regular
 expression on ``MODE_CORNER`` to narrow the check while working on one view.
 
-On layout R6 against sign-off run S10 the check passed in 112 s, with the constraints as read equal to sign-off's in all nine
+On layout R6 against sign-off run S10 the check passed in 108 s, with the constraints as read equal to sign-off's in all nine
 modes and corners and ``uoc.spef`` equal to S10's extraction at SS, TT and FF:
 
 .. list-table::
