@@ -74,6 +74,7 @@ def session(arguments, mode, corner):
                        CHECKS_VIEWS_CORNER=corner, CHECKS_VIEWS_SPEF=str(arguments.views / spef),
                        CHECKS_VIEWS_WORK=str(arguments.work), CHECKS_VIEWS_MACROS=" ".join(arguments.macros))
     command = arguments.tool.split() + ["checks/views_timing.tcl"]
+    (arguments.work / f"{mode}_{corner}_read.sdc").unlink(missing_ok=True)
     with open(log, "w") as output:
         try:
             return subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
