@@ -127,7 +127,8 @@ Normal use
 - The top places ``uoc.lef`` as a block, routes over it on the free M7 tracks and joins its grid to the M9 pins.
 - Top-level timing reads ``uoc_SS.lib`` for setup and ``uoc_FF.lib`` for hold, each in a session of one corner.
 - A flat check of the chip reads ``uoc.v`` under the block's instance name and ``uoc.spef`` with ``read_spef -path``.
-- ``uoc.sdc`` gives the budgets that the neighbours must meet on their side of each port.
+- ``uoc_func_SS.sdc`` and the other eight SDC views give the budgets that the neighbours must meet on their side of each
+  port, in the corner and mode of each file.
 
 Views of layout R2
 ------------------
@@ -645,8 +646,9 @@ therefore takes ``VIEWS_CLOCKS=ideal``.
 Constraints and port budgets
 ----------------------------
 
-``uoc.sdc`` is the committed functional SDC. It works in picoseconds and femtofarads, and it sources ``/opt/signoff/sdc.tcl``
-for ``at_mean_arrival``, so the top must provide that file or replace the call. Each budget below is the share of the cycle
+The committed functional SDC works in picoseconds and femtofarads and counts each budget from ``at_mean_arrival``. The SDC
+views write that call out as a register's clock pin, as the section Constraints above gives it, so the top reads them with
+the view netlist alone. Each budget below is the share of the cycle
 that the outside takes. The block keeps the period less the budget and the 32 ps setup uncertainty.
 
 .. list-table::
