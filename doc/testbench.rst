@@ -200,7 +200,9 @@ Runs
        after it, with a BIST request during a stall, a miss after a stall, and new lines that take the way of the line
        at the end of the stream
      - every stream arrives whole and in order in each of 405 passes, and the rate with ``uop_ready`` high stays 6.00
-       over the full bundles. Not yet seen to fail on a design that takes a line when rename stalls.
+       over the full bundles. Run alone, it fails on six of the nine bad designs of the hit accept in "Checks seen to
+       fail", and ``backpressure`` fails on each of the six first. It passes on a build group ahead of a dropped line
+       (DR-20) and on a BIST start under one (DR-17)
    * - ``redirects``
      - redirects while idle, in build mode, in stream mode, with a bundle stalled, right after a line is completed,
        into a cached region whose third line is not cached, while a bundle is taken, on three edges in a row, eight
@@ -445,6 +447,56 @@ project. The clean RTL passes every run.
        cycles, on the line register's assertion that its held count equals the ops in the queue and the register.
        Without the assertions, as in the mutation check, the first wrong op reaches rename only in the pattern
        sweeps, at cycle 1,063
+   * - ``stall_sweep_take_on_stall.patch``
+     - the line register takes every accepted line, also when rename stalls and the line does not fit, so no line is
+       dropped and the ops it held are lost
+     - ``backpressure`` fails at cycle 428 in stream mode at 30% ready with "slot 2 at 0000300038", where ops are
+       missing. ``stall_sweep`` alone fails at cycle 788 with "slot 2 at 0000b01038", in the pass with a stall of 1
+       from edge 6
+   * - ``stall_sweep_drop_not_read_again.patch``
+     - the cache ignores ``read_drop``, so a dropped line is not read again
+     - ``backpressure`` fails at cycle 428 in stream mode at 30% ready with "slot 4 at 0000300040". ``stall_sweep``
+       alone fails at cycle 788 with "slot 4 at 0000b01040", in the pass with a stall of 1 from edge 6
+   * - ``stall_sweep_previous_from_pop.patch``
+     - the previous register loads at each accept from the last entry popped from the hit queue or the back register
+       (DR-19)
+     - ``backpressure`` fails at cycle 434 in stream mode at 30% ready with "slot 0 at 0000300060". ``stall_sweep``
+       alone fails at cycle 2,044 with "slot 0 at 0000b01040", in the pass with a stall of 3 from edge 6. Every pass
+       with a stall of 1 or 2 passed it, as DR-19 predicts
+   * - ``stall_sweep_redirect_keeps_back.patch``
+     - the back register loads in the cycle after a drop even when the registered redirect clears the read stage at
+       that edge (DR-18)
+     - ``backpressure`` fails at cycle 687 with "slot 0 at 0000300000". The first bundle after the redirect that
+       starts stream mode after a long stall holds an op of the old stream. ``stall_sweep`` alone fails at cycle
+       4,182 with "slot 0 at 0000b01040", in the pass with a stall of 1 from edge 6 and a redirect at edge 6
+   * - ``stall_sweep_redirect_keeps_reread.patch``
+     - the registered redirect at the edge of a drop does not cancel the read of the dropped line in the next cycle
+       (DR-18)
+     - ``backpressure`` fails at cycle 687 with "slot 0 at 0000300000", as above. ``stall_sweep`` alone fails at
+       cycle 4,183 with "slot 0 at 0000b01060", in the same pass
+   * - ``stall_sweep_redirect_keeps_drop.patch``
+     - a drop at the edge after the one that samples the redirect survives the clear (DR-18)
+     - every run passes. No drop can happen at that edge, so the patch does not change the design at the ports (see
+       below)
+   * - ``stall_sweep_fill_during_drop.patch``
+     - a pending hit counts the lookup, the hit queue and the line on offer, and no longer a dropped line, the back
+       register or a line read while hidden, so a fill may write under them (DR-15)
+     - ``backpressure`` fails at cycle 1,380 in the pattern sweep of three cycles in five with "slot 2 at
+       0000300248", an op of all zeros. ``stall_sweep`` alone fails at cycle 21,567 with "slot 0 at 0000a04bc0",
+       at the lookup of new line 9 after the pass with a stall of 1 from edge 6 and line 1 last of 4. The RTL
+       assertion on op-slot writes uses the patched signal and does not fire
+   * - ``stall_sweep_build_ahead_of_drop.patch``
+     - the build path waits only for the lookup, the hit queue and the line on offer, not for a dropped line or the
+       back register (DR-20)
+     - ``backpressure`` stops at 1,362 ns, after the redirect of cycle 1,278 in the pattern sweep of two cycles in
+       eight, on the line register's assertion that a line and a group are never taken at one edge. Without the
+       assertions it fails at cycle 2,661 in the stream over a missing line 3 lines in, with "slot 0 at
+       0000380660". ``stall_sweep`` alone passes, with and without the assertions
+   * - ``stall_sweep_bist_during_drop.patch``
+     - ``cache_idle`` waits for the lookup, the hit queue and the line on offer, not for a dropped line or the back
+       register (DR-17)
+     - ``backpressure`` and ``stall_sweep`` pass. ``bist_traffic`` fails at cycle 30,629 with "slot 0 at
+       0000900040", where the second line of the four-line stream held by rename arrives as March data (0x55555555)
 
 The 640 stale-line misses, the BIST request with a hit waiting, the tag macro 0 fault runs and the refills after the
 flush are now seen to fail. The ``uop_ready`` pattern sweeps in ``backpressure`` are still unproven, and we found no
@@ -461,6 +513,71 @@ bad design that they alone catch.
 - Of the 150 mutants that the mutation check builds, three others are first caught by ``backpressure`` in the
   sweeps. Two change the compare step of the fill engine and the window drop of the fetch register, which the sweeps
   reach because they start streams in the middle of blocks. We did not trace the third to its source line.
+- Two of the bad designs of the hit accept below fail first in the sweeps. ``stall_sweep_fill_during_drop.patch``
+  sends a wrong op there, and the run stops, so we do not know whether a later phase would catch it as well.
+  ``stall_sweep_build_ahead_of_drop.patch`` stops there only on the design's own assertion, and without the
+  assertions it is first caught by the streams over a missing line.
+
+Hit accept under stalls
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The nine ``stall_sweep_*.patch`` designs put back naive forms of the hit accept that the plan's "Hit read and accept"
+section and DR-15 to DR-20 of the design review guard against. Each was applied to a copy of commit 2ef874f and run
+through the sign-off bench (``signoff run signoff/uoc.toml --only lock,design,bench -j 2``, where the lock check does
+not apply to a copy). The bench it built then ran ``+test=stall_sweep`` alone, and each failed run again with
+``+verilator+noassert``, all at the default seed. The clean copy passed 16 of 16 items in 301 s, and
+``stall_sweep`` alone passed with 405 passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - patch
+     - other runs that fail
+   * - ``stall_sweep_take_on_stall.patch``
+     - ``mixed_code``, ``redirects``, ``ring_reset``, ``bist_traffic``, ``fill_order``, ``decode_random``
+   * - ``stall_sweep_drop_not_read_again.patch``
+     - the same six, ``fill_order`` with "stalled hit: 16 of 24 ops after 200 cycles"
+   * - ``stall_sweep_previous_from_pop.patch``
+     - ``mixed_code``, ``redirects``, ``ring_reset``, ``bist_traffic``, ``fill_order``
+   * - ``stall_sweep_redirect_keeps_back.patch``, ``stall_sweep_redirect_keeps_reread.patch``
+     - ``mixed_code``, ``redirects``, ``ring_reset``
+   * - ``stall_sweep_fill_during_drop.patch``
+     - ``ring_reset``
+   * - ``stall_sweep_build_ahead_of_drop.patch``
+     - ``bist_traffic``, on the same assertion
+   * - ``stall_sweep_bist_during_drop.patch``
+     - ``bist_traffic`` only
+   * - ``stall_sweep_redirect_keeps_drop.patch``
+     - none
+
+- ``stall_sweep`` alone fails on six designs. Five fail in passes with the stall from edge 6, the first stalled
+  edge at which a line is dropped, since the design that never reads a dropped line again passes edges 1 to 5. DR-19
+  needs one line dropped twice, which takes a stall of at least three cycles. The DR-15 design fails in the fill
+  part, at a lookup of the new line after its stream.
+- In the bench's own run (``+test=backpressure,stall_sweep``) ``stall_sweep`` is never reached on any of the nine,
+  because ``backpressure`` fails first on every design that ``stall_sweep`` catches. On these designs
+  ``stall_sweep`` adds nothing to the sign-off bench beyond a failure that names the stall and its edge.
+- ``stall_sweep`` misses DR-20. In a miss pass the five cached lines leave by edge 13 with rename ready, and the
+  first op of the missing line follows at edge 27 (one pass of the clean copy, ``+test=stall_sweep +part=miss
+  +trace``). A stall of at most three cycles that starts by edge 14 delays the hit lines by a few edges, so the hit
+  path is empty long before the build path offers its first group, and no group meets a dropped line. The streams
+  over a missing line in ``backpressure`` hold rename for 10 + 4n cycles while the windows arrive, which does reach
+  the case.
+- ``stall_sweep`` misses DR-17. Its BIST passes replay 16 lines, so by our reading the hit queue stays full through
+  the whole stall, and ``cache_idle`` stays low on the queued hits whatever it makes of a dropped line. Only a stream
+  short enough to leave the hit queue empty while a line waits dropped, as the four-line stream of ``bist_traffic``,
+  reaches the case. The six-line region ``SHORT_REGION`` that the run writes is replayed by no pass.
+- The Design review lists ``stall_sweep`` as a cover of DR-17 and DR-20. These two designs show that it is not, and
+  ``bist_traffic`` and ``backpressure`` are the runs that catch them.
+- ``stall_sweep_redirect_keeps_drop.patch`` passes every run because the case it plants cannot occur. ``uop_valid``
+  falls at the edge r that samples the redirect, so the output register is empty in cycle r, loads at edge r + 1,
+  and a line accepted in cycle r is always taken. The plan's clear of a drop at r + 1 therefore guards a case that
+  the design never reaches. A drop at edge r is reachable, and both other DR-18 designs fail on it.
+
+Both misses need new traffic in ``stall_sweep``, a miss pass with rename held until the build path offers its first
+group and a BIST pass over a stream of at most four lines. Neither is a change to the run's checks, so we left the
+bench unchanged and list both here.
 
 Design review faults
 ~~~~~~~~~~~~~~~~~~~~
