@@ -564,10 +564,12 @@ not apply to a copy). The bench it built then ran ``+test=stall_sweep`` alone, a
   path is empty long before the build path offers its first group, and no group meets a dropped line. The streams
   over a missing line in ``backpressure`` hold rename for 10 + 4n cycles while the windows arrive, which does reach
   the case.
-- ``stall_sweep`` misses DR-17. Its BIST passes replay 16 lines, so by our reading the hit queue stays full through
-  the whole stall, and ``cache_idle`` stays low on the queued hits whatever it makes of a dropped line. Only a stream
-  short enough to leave the hit queue empty while a line waits dropped, as the four-line stream of ``bist_traffic``,
-  reaches the case. The six-line region ``SHORT_REGION`` that the run writes is replayed by no pass.
+- ``stall_sweep`` misses DR-17. Its BIST passes replay 16 lines, so the hit queue stays full through the stall, and
+  ``cache_idle`` stays low on the queued hits whatever it makes of a dropped line. A display in a scratch copy of the
+  clean RTL (``+test=stall_sweep +part=bist``) found the hit queue at three entries in all 59 cycles of ``bist_hold``
+  in which a dropped line or the back register waited. Only a stream short enough to leave the hit queue empty
+  while a line waits dropped, as the four-line stream of ``bist_traffic``, reaches the case. The six-line region
+  ``SHORT_REGION`` that the run writes is replayed by no pass.
 - The Design review lists ``stall_sweep`` as a cover of DR-17 and DR-20. These two designs show that it is not, and
   ``bist_traffic`` and ``backpressure`` are the runs that catch them.
 - ``stall_sweep_redirect_keeps_drop.patch`` passes every run because the case it plants cannot occur. ``uop_valid``
