@@ -50,6 +50,10 @@ module uoc_tb;
   localparam int       FILL_LEAD       = 6;
   localparam int       FILL_NEW        = 8;
   localparam int       GAP_LINE        = 5;
+  localparam int       GAP_HOLD_END    = 40;
+  localparam int       SHORT_STREAM    = 4;
+  localparam int       SHORT_FROM_EDGE = 1;
+  localparam int       SHORT_TO_EDGE   = 12;
 
   // A stream that the instruction cache starts without a redirect, after the window of the one before
   typedef struct {
@@ -2769,6 +2773,21 @@ module uoc_tb;
           index++;
         end
       end
+      // Rename held across the first build group
+      // The stall starts at each edge from the first to the last cached line and holds until well after the
+      // build path would offer the missing line's first group, so that group meets a dropped line, the back
+      // register or the line register full.
+      for (int offset = 1; offset <= 14; offset++) begin
+        region = GAP_REGIONS + 39'(256 * index);
+        write_straight(region, 8);
+        stop_fetch(region + 39'(32 * (GAP_LINE - 1)));
+        warm(region, 8 * GAP_LINE);
+        wait_quiet(10);
+        sweep_pass(region, region + 39'd256, offset, GAP_HOLD_END - offset + 1, EVENT_NONE, 0, 39'd0,
+                   $sformatf("a stall from edge %0d to edge %0d over the gap at %h", offset, GAP_HOLD_END,
+                             region + 39'(32 * GAP_LINE)));
+        index++;
+      end
     end
 
     // BIST request during a stall
@@ -2802,6 +2821,46 @@ module uoc_tb;
         poll_done(1'b0, cycle, status);
         sweep_passes++;
         sweep_ops += 8 * SWEEP_LINES;
+        pass_name = "";
+      end
+
+      // BIST request during a stall over a short stream
+      // The fourth line ends in a jump, so the stream stops there and the hit queue is empty once that line is
+      // read. A stall from each edge across the last hit leaves the line on offer, dropped or in the back register
+      // when the request arrives, with no hit queued behind it.
+      // Each pass runs a whole BIST of about 5,200 cycles, and twelve of them overrun the run's watchdog, so each
+      // pass starts it again.
+      write32(SHORT_REGION + 39'(32 * SHORT_STREAM - 4), encode_j(21'd0, 5'd0));
+      for (int offset = SHORT_FROM_EDGE; offset <= SHORT_TO_EDGE; offset++) begin
+        watchdog_cycles = cycle + 60000;
+        pass_name = $sformatf("a BIST request during a stall from edge %0d over %0d lines", offset, SHORT_STREAM);
+        stop_fetch(SHORT_REGION + 39'(32 * SHORT_STREAM - 32));
+        warm(SHORT_REGION, 8 * SHORT_STREAM, 1'b1);
+        wait_quiet(10);
+        ready_random(100);
+        redirect(SHORT_REGION);
+        step(offset - 1);
+        ready_low = 1'b1;
+        ring_write(REGISTER_CONTROL, 8'h03);
+        step(20);
+        ready_random(100);
+        wait_ops(8 * SHORT_STREAM, 400, "stream of the pass");
+        wait_quiet(20);
+        if (stream_ops != 8 * SHORT_STREAM) begin
+          fail($sformatf("%0d ops delivered for %0d", stream_ops, 8 * SHORT_STREAM));
+        end
+        poll_done(1'b1, cycle, status);
+        ring_read(REGISTER_FAIL_SLOT_LOW, low);
+        ring_read(REGISTER_FAIL_SLOT_HIGH, high);
+        ring_read(REGISTER_FAIL_TAG, tag);
+        check_bist("BIST result", status, low, high, tag, 24'd0);
+        ring_write(REGISTER_CONTROL, 8'h01);
+        poll_done(1'b0, cycle, status);
+        expect_miss(SHORT_REGION, "line cached before the BIST");
+        wait_ops(8 * SHORT_STREAM, 400, "stream after the BIST");
+        wait_quiet(10);
+        sweep_passes++;
+        sweep_ops += 8 * SHORT_STREAM;
         pass_name = "";
       end
     end
