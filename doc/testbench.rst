@@ -197,12 +197,13 @@ Runs
      - after ``backpressure`` in the same simulation (``+test=backpressure,stall_sweep``, since the bench takes at most
        twelve runs), a replay of eight-op lines with ``uop_ready`` low for one and for several cycles from each edge
        across a hit, alone and with a redirect or a flush at each edge from the one before the stall to the third
-       after it, with a BIST request during a stall, a miss after a stall, and new lines that take the way of the line
-       at the end of the stream
-     - every stream arrives whole and in order in each of 405 passes, and the rate with ``uop_ready`` high stays 6.00
-       over the full bundles. Run alone, it fails on six of the nine bad designs of the hit accept in "Checks seen to
-       fail", and ``backpressure`` fails on each of the six first. It passes on a build group ahead of a dropped line
-       (DR-20) and on a BIST start under one (DR-17)
+       after it, with a BIST request during a stall, a miss after a stall, a miss with rename held from each edge of
+       the cached lines to edge 40, past the first build group, a BIST request during a stall from each edge of a
+       four-line stream, and new lines that take the way of the line at the end of the stream
+     - every stream arrives whole and in order in each of 431 passes, the four-line stream misses after each of its
+       BIST runs, and the rate with ``uop_ready`` high stays 6.00 over the full bundles. Run alone, it fails on eight
+       of the nine bad designs of the hit accept in "Checks seen to fail". ``backpressure`` fails first on seven of
+       them, and on the DR-17 design the shared run fails in ``stall_sweep``
    * - ``redirects``
      - redirects while idle, in build mode, in stream mode, with a bundle stalled, right after a line is completed,
        into a cached region whose third line is not cached, while a bundle is taken, on three edges in a row, eight
@@ -427,8 +428,12 @@ project. The clean RTL passes every run.
        reached
    * - ``bist_traffic_read_not_idle.patch``
      - a line read that waits for the line register does not keep the cache busy
-     - ``bist_traffic`` fails at cycle 30,720, where the fourth line of the stalled stream arrives as March data.
-       The three earlier requests with hits waiting passed it, since their hit queue was never empty
+     - On the present RTL, where ``cache_idle`` still waits for a dropped line and the back register,
+       ``bist_traffic`` fails at cycle 18,573 with "slot 0 at 00003000e0", where the seventh line of the stream held
+       by rename arrives with a wrong op in the second BIST request with hits waiting (offset 5). ``stall_sweep``
+       alone fails at cycle 80,160 with "slot 0 at 0000b02060", where the fourth line of the four-line stream arrives
+       as March data (0xaaaaaaaa), in the BIST pass with the stall from edge 7. Against the RTL of its first entry
+       ``bist_traffic`` failed only at cycle 30,720, in the request with a lone hit waiting
    * - ``bist_tag_compare_half.patch``
      - the tag collars compare only the upper half of the read word
      - ``bist`` fails at cycle 21,369 in the run with a stuck-at-0 in bit 1 of ``u_tag_ram_0``, where ``STATUS``
@@ -491,12 +496,17 @@ project. The clean RTL passes every run.
      - ``backpressure`` stops at 1,362 ns, after the redirect of cycle 1,278 in the pattern sweep of two cycles in
        eight, on the line register's assertion that a line and a group are never taken at one edge. Without the
        assertions it fails at cycle 2,661 in the stream over a missing line 3 lines in, with "slot 0 at
-       0000380660". ``stall_sweep`` alone passes, with and without the assertions
+       0000380660". ``stall_sweep`` alone stops at 31,890 ns on the same assertion, and without the assertions fails
+       at cycle 29,920 with "slot 0 at 0000b063a0", the first op of the missing line, both in the miss pass with
+       rename held from edge 8 to edge 40
    * - ``stall_sweep_bist_during_drop.patch``
      - ``cache_idle`` waits for the lookup, the hit queue and the line on offer, not for a dropped line or the back
        register (DR-17)
-     - ``backpressure`` and ``stall_sweep`` pass. ``bist_traffic`` fails at cycle 30,629 with "slot 0 at
-       0000900040", where the second line of the four-line stream held by rename arrives as March data (0x55555555)
+     - ``backpressure`` passes. ``stall_sweep`` alone fails at cycle 47,369 with "slot 0 at 0000b02040", where the
+       third line of the four-line stream arrives as March data (0x55555555), in the BIST pass with the stall from
+       edge 1. In the bench's shared run it fails in the same pass, at cycle 52,322. ``bist_traffic`` fails at cycle
+       30,629 with "slot 0 at 0000900040", where the second line of the four-line stream held by rename arrives as
+       March data
 
 The 640 stale-line misses, the BIST request with a hit waiting, the tag macro 0 fault runs and the refills after the
 flush are now seen to fail. The ``uop_ready`` pattern sweeps in ``backpressure`` are still unproven, and we found no
@@ -526,7 +536,12 @@ section and DR-15 to DR-20 of the design review guard against. Each was applied 
 through the sign-off bench (``signoff run signoff/uoc.toml --only lock,design,bench -j 2``, where the lock check does
 not apply to a copy). The bench it built then ran ``+test=stall_sweep`` alone, and each failed run again with
 ``+verilator+noassert``, all at the default seed. The clean copy passed 16 of 16 items in 301 s, and
-``stall_sweep`` alone passed with 405 passes.
+``stall_sweep`` alone passed with 405 passes. It then missed DR-20 and DR-17, and the run gained two sets of passes
+for them, described below. Each design was run again in the same way on a copy of commit 54a2c4f, where the clean copy
+passed ``--only lock,design,bench,coverage -j 4`` with 16 of 16 bench items and 100% of lines and branches, and
+``stall_sweep`` passed with 431 passes. The six designs caught before failed at the same cycles with the same
+messages, the design that plants an unreachable drop passed every run again, and the table below lists the other runs
+that failed in that second round.
 
 .. list-table::
    :header-rows: 1
@@ -547,39 +562,53 @@ not apply to a copy). The bench it built then ran ``+test=stall_sweep`` alone, a
    * - ``stall_sweep_build_ahead_of_drop.patch``
      - ``bist_traffic``, on the same assertion
    * - ``stall_sweep_bist_during_drop.patch``
-     - ``bist_traffic`` only
+     - ``bist_traffic``, and the shared run ``backpressure,stall_sweep`` in ``stall_sweep``
    * - ``stall_sweep_redirect_keeps_drop.patch``
      - none
 
-- ``stall_sweep`` alone fails on six designs. Five fail in passes with the stall from edge 6, the first stalled
+- ``stall_sweep`` alone fails on eight designs. Five fail in passes with the stall from edge 6, the first stalled
   edge at which a line is dropped, since the design that never reads a dropped line again passes edges 1 to 5. DR-19
   needs one line dropped twice, which takes a stall of at least three cycles. The DR-15 design fails in the fill
-  part, at a lookup of the new line after its stream.
-- In the bench's own run (``+test=backpressure,stall_sweep``) ``stall_sweep`` is never reached on any of the nine,
-  because ``backpressure`` fails first on every design that ``stall_sweep`` catches. On these designs
-  ``stall_sweep`` adds nothing to the sign-off bench beyond a failure that names the stall and its edge.
-- ``stall_sweep`` misses DR-20. In a miss pass the five cached lines leave by edge 13 with rename ready, and the
-  first op of the missing line follows at edge 27 (one pass of the clean copy, ``+test=stall_sweep +part=miss
+  part, at a lookup of the new line after its stream. The DR-20 and DR-17 designs fail in the new passes below.
+- In the bench's own run (``+test=backpressure,stall_sweep``) ``backpressure`` fails first on seven of the nine.
+  ``stall_sweep`` is reached only on the DR-17 design, where ``backpressure`` passes, and it fails there.
+- ``stall_sweep`` at first missed DR-20. In a miss pass the five cached lines leave by edge 13 with rename ready, and
+  the first op of the missing line follows at edge 27 (one pass of the clean copy, ``+test=stall_sweep +part=miss
   +trace``). A stall of at most three cycles that starts by edge 14 delays the hit lines by a few edges, so the hit
   path is empty long before the build path offers its first group, and no group meets a dropped line. The streams
   over a missing line in ``backpressure`` hold rename for 10 + 4n cycles while the windows arrive, which does reach
   the case.
-- ``stall_sweep`` misses DR-17. Its BIST passes replay 16 lines, so the hit queue stays full through the stall, and
-  ``cache_idle`` stays low on the queued hits whatever it makes of a dropped line. A display in a scratch copy of the
-  clean RTL (``+test=stall_sweep +part=bist``) found the hit queue at three entries in all 59 cycles of ``bist_hold``
-  in which a dropped line or the back register waited. Only a stream short enough to leave the hit queue empty
-  while a line waits dropped, as the four-line stream of ``bist_traffic``, reaches the case. The six-line region
-  ``SHORT_REGION`` that the run writes is replayed by no pass.
-- The Design review lists ``stall_sweep`` as a cover of DR-17 and DR-20. These two designs show that it is not, and
-  ``bist_traffic`` and ``backpressure`` are the runs that catch them.
+- The miss part now adds 14 passes over new gap regions that hold rename from each edge from 1 to 14, across the
+  cached lines and the lookup that misses, up to edge 40. That is 13 edges past the first op of the missing line with
+  rename ready, so the first group is offered while rename still holds cached lines dropped, in the back register
+  or behind a full line register. Without the assertions the DR-20 design passes the holds from edges 1 to 7 and
+  fails in the one from edge 8. With them it stops in that same pass, 4 ns before the wrong op.
+- ``stall_sweep`` at first missed DR-17. Its BIST passes replay 16 lines, so the hit queue stays full through the
+  stall, and ``cache_idle`` stays low on the queued hits whatever it makes of a dropped line. A display in a scratch
+  copy of the clean RTL (``+test=stall_sweep +part=bist``) found the hit queue at three entries in all 59 cycles of
+  ``bist_hold`` in which a dropped line or the back register waited. Only a stream short enough to leave the hit
+  queue empty while a line waits dropped, as the four-line stream of ``bist_traffic``, reaches the case.
+- The BIST part now adds 12 passes over the first four lines of ``SHORT_REGION``, whose fourth line ends in a jump
+  so that the stream stops there. With rename ready the stream leaves in six bundles at edges 7 to 12 after the
+  redirect (the pass with the stall from edge 12 in ``+test=stall_sweep +part=bist +trace`` on the clean copy), so
+  the stalls, from each edge from 1 to 12, start before the first bundle and at each bundle up to the last. The
+  stall lasts through the ``CONTROL`` write and 20 cycles more. Each pass then checks the stream whole, the BIST
+  result clean, and a miss on the first line after the BIST, since the interface note has every line invalidated
+  when BIST ends. The DR-17 design fails in the first pass, with the stall from edge 1.
+- The same BIST passes catch ``bist_traffic_read_not_idle.patch``, in the pass with the stall from edge 7, where
+  the fourth line arrives as March data (0xaaaaaaaa).
+- Each new BIST pass runs a whole BIST of about 5,200 cycles, so ``stall_sweep`` grows from 45,238 to 112,717
+  cycles, and twelve such passes would overrun the 60,000 cycles that the bench's watchdog allows a run. Each of these
+  passes therefore starts the watchdog again. In the bench check the shared run took 1.17 s of simulation in place of
+  0.93 s.
 - ``stall_sweep_redirect_keeps_drop.patch`` passes every run because the case it plants cannot occur. ``uop_valid``
   falls at the edge r that samples the redirect, so the output register is empty in cycle r, loads at edge r + 1,
   and a line accepted in cycle r is always taken. The plan's clear of a drop at r + 1 therefore guards a case that
   the design never reaches. A drop at edge r is reachable, and both other DR-18 designs fail on it.
-
-Both misses need new traffic in ``stall_sweep``, a miss pass with rename held until the build path offers its first
-group and a BIST pass over a stream of at most four lines. Neither is a change to the run's checks, so we left the
-bench unchanged and list both here.
+- We did not check which of the 12 BIST passes and 14 held miss passes the two designs would fail in after the
+  first, since the run stops at the first failure. Nor did we see in the design which of the dropped line, the back
+  register and the full line register each pass reaches, as the passes were written from the plan and the interface
+  note alone.
 
 Design review faults
 ~~~~~~~~~~~~~~~~~~~~
