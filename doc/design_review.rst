@@ -135,8 +135,8 @@ working cases through the new hit read and accept of the plan alone, without the
      - serious
      - ``cache_idle`` waits until no hit is pending, the dropped line and the back register included, so a BIST start waits
        for rename as well.
-     - ``test=bist_traffic``, which fails on ``stall_sweep_bist_during_drop.patch``; ``murphi/pipeline.m``. The BIST pass
-       of ``test=stall_sweep`` keeps the hit queue full and does not reach the case, a listed miss of the Testbench note
+     - ``test=stall_sweep`` (BIST passes over a four-line stream) and ``test=bist_traffic``, which both fail on
+       ``stall_sweep_bist_during_drop.patch``; ``murphi/pipeline.m``
    * - DR-18
      - A redirect or flush registered at the edge of a drop, or one edge before or after it, leaves the re-read or the back
        register to send an old-stream line after the redirect.
@@ -158,10 +158,9 @@ working cases through the new hit read and accept of the plan alone, without the
        those ops.
      - serious
      - The build path offers a group only when no hit is pending and no lookup is held.
-     - ``test=backpressure``, which fails on ``stall_sweep_build_ahead_of_drop.patch`` on the line register's assertion,
-       and at cycle 2,661 without assertions. The miss pass of ``test=stall_sweep`` does not reach the case, a listed miss
-       of the Testbench note. ``murphi/pipeline.m`` checks that no hit is pending when the stream misses, but does not
-       model build groups
+     - ``test=backpressure`` and ``test=stall_sweep`` (miss passes with rename held past the first build group), which
+       both fail on ``stall_sweep_build_ahead_of_drop.patch``, on the line register's assertion and without assertions.
+       ``murphi/pipeline.m`` checks that no hit is pending when the stream misses, but does not model build groups
    * - DR-21
      - A room rule for lookups that counts on a pop every cycle overflows the three-entry hit queue once a drop stops the
        pops for two cycles.
