@@ -372,9 +372,11 @@ The runs were made with Verilator 5.046 against the RTL at the time of writing.
      - pass
      -
 
-All twelve runs together took 6.7 to 7.1 s in the bench check, with between 500 and 37,500 core cycles each. ``bist``
-is the longest at 37,500 cycles, since it holds seven BIST runs, and ``bist_traffic`` follows at 36,500, since it
-decodes through the end of five. ``fill_order`` takes 32,500.
+All twelve runs together took 6.7 to 7.1 s in the bench check before ``stall_sweep`` was added, with between 500 and
+37,500 core cycles each. ``bist`` took 37,500 cycles, since it holds seven BIST runs, and ``bist_traffic`` 36,500, since
+it decodes through the end of five. ``fill_order`` takes 32,500. The shared ``backpressure,stall_sweep`` run is now the
+longest, about 117,700 cycles at 54a2c4f, since ``stall_sweep`` alone takes 112,717 with its twelve short-stream BIST
+passes. It took 1.17 s of simulation there. We have not timed the whole bench check again since.
 
 Seeds
 ~~~~~
