@@ -81,7 +81,7 @@ reason = "the state register holds only the six codes of state_type, since reset
 # DR-1 windows freed ahead of the stream
 [[fault]]
 patch = "tests/cases/faults/stream_window_released.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=backpressure,stall_sweep"
 
 # DR-2 line-end probe in build mode
 [[fault]]
