@@ -3,16 +3,16 @@ uoc,bench_bist_cycles,5206
 uoc,bench_fill_drop_pct,29.76
 uoc,bench_hit_latency_cycles,5
 uoc,bench_hit_ops_per_cycle,6
-uoc,cell_area_um2,8943.18
+uoc,cell_area_um2,8943.33
 uoc,core_area_um2,44168.3
 uoc,die_area_um2,46111.1
 uoc,excepted_endpoints,130
 uoc,exceptions,23
-uoc,hold_slack_ns,0.001932
+uoc,hold_slack_ns,0.002277
 uoc,max_delays_ns,6.06667
 uoc,period_ns,1.06667
-uoc,power_mw,110.83
-uoc,setup_slack_ns,0.008838
+uoc,power_mw,110.826
+uoc,setup_slack_ns,0.009519
 uoc,synth_cells,70383
 uoc,timed_endpoints,49158
-uoc,wire_length_um,648363
+uoc,wire_length_um,648287
