@@ -296,8 +296,8 @@ file is missing failed its build, and both runs of that depth failed as not run.
 Results
 -------
 
-On the final files of layout R5, the signed-off one: ``final.odb`` with ``final.spef`` and ``final.v``, in the run of
-S8. The figures of R3 and R2 follow the table.
+On the final files of layout R7: ``final.odb`` with ``final.spef`` and ``final.v``, in the ``make checks`` that followed
+sign-off run S11 in the same ``make signoff`` (record S11). The figures of R5, R3 and R2 follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -308,32 +308,46 @@ S8. The figures of R3 and R2 follow the table.
      - input
      - time
    * - ``check-sram-pins``
-     - PASS, into 80.5 ps at ``u_tag_ram_1`` ``addr_in[5]``, out of 80.5 ps at ``u_tag_ram_0`` ``rd_out[27]``, 0 of
+     - PASS, into 59.2 ps at ``u_tag_ram_0`` ``addr_in[0]``, out of 59.2 ps at ``u_tag_ram_1`` ``rd_out[85]``, 0 of
        3,248 pins under 30 ps, 32 untimed
      - final.odb, final.spef
      - 2 min
    * - ``check-slvt``
-     - PASS, 7.1% (5,226 of 74,115 cells)
+     - PASS, 6.4% (4,586 of 71,141 cells)
      - final.odb
      - 5 s
    * - ``check-scan-chains``
-     - PASS, 8 chains, 7,342 scan flops, longest 918. Chains 3, 4 and 5 go from ``ring_clk`` to ``clk`` through a
-       lockup latch
+     - PASS, 8 chains, 7,116 scan flops, longest 890. Chains 3 and 4 go from ``ring_clk`` to ``clk`` through a lockup
+       latch
      - final.v
      - 10 s
    * - ``check-scan-shift``
-     - PASS, 8 of 8 chains in 1,174 shift cycles
+     - PASS, 8 of 8 chains in 1,146 shift cycles
      - final.v
-     - 58 s
+     - 63 s
    * - ``check-reset-state``
      - PASS, no unknown control output in 364 core and 76 ring samples
      - final.v
-     - 17 s
+     - 24 s
    * - ``check-march``
      - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
      - final.v
-     - 12 min
+     - 27 min, beside the depth check
+   * - ``check-depths``
+     - PASS, 6.00 ops a cycle at depths 8, 9, 12 and 16, every run BENCH PASS
+     - RTL copies
+     - 9 min
+   * - ``check-handoff-sequence``
+     - PASS, 1,325 packets of the March run as the hand-off note's list gives them
+     - check-march log
+     - 1 s
+   * - ``check-views-timing``
+     - PASS, 18 of 18 worst slacks within 1 ps of sign-off, constraints as read equal to sign-off's in 9 of 9
+     - views, S11 report
+     - 156 s
 
+On R5, the layout signed off by S8, the checks of the time passed with the SRAM pins at +80.5 ps, 7.1% SLVT (5,226 of
+74,115 cells), 8 chains of at most 918 flops, shift in 1,174 cycles and March C- in 5,206 cycles.
 On R3 the same checks passed with the SRAM pins at +73.9 ps into and +72.0 ps out of the macros, 6.9% SLVT (5,136 of
 74,175 cells), and March C- in 5,206 cycles in 22 minutes.
 On R2 the same checks passed with the SRAM pins at +47.6 ps into and +49.8 ps out of the macros, 6.9% SLVT, and March
