@@ -1,7 +1,7 @@
 Hand-off views of libreville-uoc
 ================================
 
-The block is one hardened level of 304.56 x 153.36 um in ASAP7. Its signal pins sit on M4 at the west and east edges and on
+The block is one hardened level of 300.672 x 153.36 um in ASAP7. Its signal pins sit on M4 at the west and east edges and on
 M5 at the north and south edges, its supply pins are the M9 straps of its grid, and every third M7 track across it is kept
 free for the core's buses. It has two clocks, ``clk`` at 1066.67 ps and ``ring_clk`` at 5000 ps.
 
@@ -274,7 +274,8 @@ and corner, at most three side by side at one thread each, with a time-out of 20
 ``CHECKS_VIEWS`` and ``CHECKS_SIGNOFF_REPORT`` name other views and another run, and ``CHECKS_VIEWS_ONLY`` takes a regular
 expression on ``MODE_CORNER`` to narrow the check while working on one view.
 
-On layout R6 against sign-off run S10 the check passed in 108 s, with the constraints as read equal to sign-off's in all nine
+On layout R7 the check passed again after sign-off run S11, 18 of 18 within 1 ps and the constraints equal in 9 of 9,
+in 156 s. The table below is of its first run, on layout R6 against sign-off run S10, where it passed in 108 s, with the constraints as read equal to sign-off's in all nine
 modes and corners and ``uoc.spef`` equal to S10's extraction at SS, TT and FF:
 
 .. list-table::
@@ -446,7 +447,7 @@ Layers
    * - M1 to M6
      - one obstruction over the whole block
    * - M7
-     - 1,586 obstructions, one between each two reserved tracks, with ``DESIGNRULEWIDTH 0.032``
+     - 1,566 obstructions, one beside each reserved track, with ``DESIGNRULEWIDTH 0.032``
    * - M8
      - one obstruction over the whole block, for the supply mesh
    * - M9
@@ -496,9 +497,10 @@ Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
 M7 runs north to south. Its first track lies 16 nm from the west edge at a pitch of 64 nm, and
-(304.56 - 0.016) / 0.064 = 4,758.5, so the block has 4,759 tracks. Every third one from the first is reserved,
-1 + 4,758 / 3 = 1,587 tracks or 33.3%, and both edge tracks are among them. The block keeps the other 3,172 for its signals
-and the landings of its supply stacks.
+(300.672 - 0.016) / 0.064 = 4,697.75, so the block has 4,698 tracks. Every third one from the first is reserved,
+tracks 0, 3 and on to 4,695, which makes 1,566 tracks or 33.3%. The west edge track is among them and the east one is not.
+The block keeps the other 3,132 for its signals and the landings of its supply stacks, as the abstract's check of R7
+counts them.
 
 OpenROAD's abstract gets M7 wrong either way. With ``-bloat_occupied_layers`` it covers M7 whole, and without it the
 obstructions of the reserved tracks, bloated and merged, cover it whole as well. ``flow/abstract.py`` therefore replaces the
@@ -1110,7 +1112,7 @@ Integration in the core
 -----------------------
 
 Each core places one instance, eight in the chip. This section gives what the core's floorplan, clocking, grid and test
-need from the block. Its figures come from layout R6 and sign-off run S10 unless a line names another run, and the pin and
+need from the block. Its figures come from layout R7 and sign-off run S11 unless a line names another run, and the pin and
 port tables are written by ``flow/port_summary.py`` from the final DEF and the two timing models.
 
 Abutment and pins
@@ -1185,53 +1187,53 @@ above the 5 fF that the SDC puts on each output.
      - clock to output FF
    * - ``control``
      - ``clk``
-     - -240.8 ps (rst_n)
+     - -240.0 ps (rst_n)
      - none
      - none
      - none
    * - ``fetch``
      - ``clk``
-     - 138.8 ps (fetch_valid)
-     - 127.2 ps (fetch_va[31])
-     - 506.2 ps (fetch_ready)
-     - 296.2 ps (fetch_ready)
+     - 135.4 ps (fetch_valid)
+     - 127.4 ps (fetch_va[31])
+     - 504.4 ps (fetch_ready)
+     - 295.0 ps (fetch_ready)
    * - ``redirect``
      - ``clk``
-     - 99.0 ps (redirect_valid)
-     - 122.9 ps (redirect_asid[12])
+     - 100.9 ps (redirect_valid)
+     - 123.1 ps (redirect_asid[12])
      - none
      - none
    * - ``ring``
      - ``ring_clk``
      - 225.8 ps (ring_in_valid)
-     - 12.2 ps (ring_in_valid)
-     - 192.1 ps (ring_out[5])
-     - 100.9 ps (ring_out[5])
+     - 12.4 ps (ring_in_valid)
+     - 191.1 ps (ring_out[5])
+     - 100.4 ps (ring_out[5])
    * - ``scan``
      - ``clk``
-     - -78.5 ps (scan_in[0])
-     - 119.1 ps (scan_in[6])
-     - 555.5 ps (scan_out[0])
-     - 328.8 ps (scan_out[0])
+     - -78.7 ps (scan_in[0])
+     - 118.5 ps (scan_in[6])
+     - 554.2 ps (scan_out[0])
+     - 328.7 ps (scan_out[0])
    * - ``scan``
      - ``ring_clk``
-     - -12.0 ps (scan_in[4])
-     - 28.1 ps (scan_in[4])
+     - -12.1 ps (scan_in[3])
+     - 28.3 ps (scan_in[4])
      - none
      - none
    * - ``uop``
      - ``clk``
-     - 221.9 ps (uop_ready)
-     - 90.4 ps (uop_ready)
-     - 679.3 ps (uop_valid[2])
-     - 415.6 ps (uop_valid[2])
+     - 224.7 ps (uop_ready)
+     - 90.5 ps (uop_ready)
+     - 693.2 ps (uop_valid[2])
+     - 426.8 ps (uop_valid[2])
 
 - Setup and hold here count from the block's clock pin, so they include the insertion delay below. A negative setup
   means that the data may arrive after the edge at the pin.
 - The group ``control`` is ``rst_n``, bounded to one period with no hold check. The models hold functional timing only,
   with ``scan_en`` and ``test_mode`` at 0, so the scan rows give the paths of the chain ends in functional mode.
 - ``uop_valid[2]`` is the slowest output at both corners. Its path from ``u_core_reset.second_stage`` was the worst
-  output setup path of S10, +123.8 ps at SS against the east budget.
+  output setup path of S11, +109.3 ps at SS against the east budget.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -1251,17 +1253,17 @@ driving cell accounts for the mean of ``ring_clk`` lying above its range.
      - mean at FF
      - range at FF
    * - ``clk``
-     - 297.1 ps
-     - 220.6 to 328.1 ps
-     - 175.5 ps
-     - 131.3 to 215.4 ps
+     - 296.3 ps
+     - 220.9 to 329.8 ps
+     - 175.2 ps
+     - 131.5 to 216.9 ps
    * - ``ring_clk``
      - 75.8 ps
-     - 58.4 to 67.1 ps
+     - 58.3 to 66.9 ps
      - 42.8 ps
-     - 32.0 to 39.1 ps
+     - 32.0 to 39.0 ps
 
-At the port registers alone the spread of ``clk`` is 21.7 ps at SS against the limit of 53.3 ps (S10, ``clocks``
+At the port registers alone the spread of ``clk`` is 21.1 ps at SS against the limit of 53.3 ps (S11, ``clocks``
 check).
 
 Supply
@@ -1270,9 +1272,9 @@ Supply
 - ``VDD`` and ``VSS`` are the 15 M9 straps of each rail, 1.6 um wide at a pitch of 19.968 um. The core's grid lands on
   them from above. The block has no other supply pin.
 - The static drop of this level, fed at its own M9 pins, was 1.35% of VDD (9.48 mV, at ``u_slot_ram_02``) and 1.34% on
-  VSS (9.39 mV) in S10, under the workload at TT. The drops of the levels add, so the core and chip grids share what is
+  VSS (9.38 mV) in S11, under the workload at TT. The drops of the levels add, so the core and chip grids share what is
   left of the 2.5% a rail, about 1.15%, or 8 mV at 0.7 V.
-- The block drew 110.8 mW at TT over the workload in S10, 82.1 mW of it in the macros, whose figures are the
+- The block drew 110.8 mW at TT over the workload in S11, 82.1 mW of it in the macros, whose figures are the
   specification's estimates.
 
 Tracks, keep-outs and blockages
@@ -1320,11 +1322,11 @@ Some figures of this note rest on estimates.
   path into or out of a macro is an estimate at SS and at FF.
 - The macro power, 82.1 mW of the 110.8 mW, comes from the specification's figures for the macros and not from a model
   of their own.
-- The design rule deck ran on 100 of the die's 496 windows in S10, as sign-off draws them. The other windows were not
+- The design rule deck ran on 100 of the die's 496 windows in S11, as sign-off draws them. The other windows were not
   checked.
 - The drop is static, with ideal supplies at the block's own M9 pins.
 
-The thinnest margins of S10 are these. A flat check of the chip should look at them first, since hold inside a block
+The thinnest margins of S11 are these. A flat check of the chip should look at them first, since hold inside a block
 can read a few picoseconds worse in flat timing than alone.
 
 .. list-table::
@@ -1334,26 +1336,23 @@ can read a few picoseconds worse in flat timing than alone.
    * - margin
      - slack
      - path
-   * - hold at FF
-     - +1.9 ps
-     - ``u_fill_engine.write_ops[429]`` into ``wd_in[45]`` of the op-slot macro ``u_slot_ram_14``
-   * - hold at FF in BIST mode
-     - +2.6 ps
+   * - hold at FF, in every mode
+     - +2.3 ps
      - ``fetch_va[31]`` into ``u_aligner.window_va[31]``, a west port path
    * - setup at SS
-     - +8.8 ps
-     - ``u_line_cache.hit_queue_count[0]`` into ``u_tag_lookup.way_valid[5]``, inside the tag lookup
+     - +9.5 ps
+     - ``register_head[1]`` into ``u_uop_queue.entry_op[0][45]``, from the line register into the queue
    * - hold at SS
-     - +20.9 ps
+     - +20.7 ps
      - ``scan_in[6]`` into the scan input of ``line_ops[500]``
    * - output hold at FF
-     - +42.1 ps
+     - +42.0 ps
      - ``ring_out_valid`` from its own register
    * - macro pins at SS
-     - +53.7 ps against the 30 ps the plan asks
+     - +59.2 ps against the 30 ps the plan asks
      - the worst path into or out of a macro, from ``make check-sram-pins``
    * - port clock spread at SS
-     - 21.7 ps against at most 53.3 ps
+     - 21.1 ps against at most 53.3 ps
      - ``clk`` at the 1,962 port registers
 
 Limits

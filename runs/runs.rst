@@ -289,3 +289,23 @@ area without macros.
      - 0 in judged rules
      - 8,943
      - S10, ECO with SLVT drivers for the FF slew of R6
+   * - R7
+     - 59a08cc
+     - routed, repair with load split, routed again, ECO, extracted
+     - +9.5
+     - 0
+     - +2.3
+     - 0
+     - 0 router violations
+     - 8,943
+     - R7, the route repair splits the net that broke the FF slew limit
+   * - S11
+     - 59a08cc
+     - sign-off, three modes, SIGNOFF FAIL on faults alone (stale run name)
+     - +9.5
+     - 0
+     - +2.3
+     - 0
+     - 0 in judged rules
+     - 8,943
+     - S11, the whole sign-off run of layout R7
