@@ -296,6 +296,10 @@ limit on a net that the estimates had kept under it.
 - ``route_repair.tcl`` reads the routed database as written, reads that SPEF into SS and FF, and runs ``repair_design``
   with a 10% slew margin and setup and hold repair to 0 ps. Extraction leaves no estimate to cover, and each added cell
   disturbs the routed cells beside it.
+- ``repair_design`` judges each net on its own wire estimate, not on the SPEF, so it cannot see a net that the routed wire
+  puts over the slew limit. After the repairs the stage therefore asks the timer, which reads the SPEF, for every pin over
+  0.30 ns at SS or FF, and moves the half of each such net's loads farthest from its driver to a new BUFx6f at their
+  centre. On R7 it split one net, the BUFx10 of placement repair with 62 loads that failed runs S9 and S10 (record R7).
 - Cells that repair did not add or resize are locked during legalization, so only the new and resized cells move.
 - Each net whose pins, cells or places changed loses its wires, and an incremental global route gives those nets new
   guides.
@@ -353,7 +357,8 @@ capacitance than the slow one, and on R6 a BUFx10 of placement repair with 62 lo
 FF, which failed run S9. The search comes first because the session that swaps read wrong timing after its swaps on R4.
 On R6 the ECO swapped 281 cells for setup in its first round, found no path in the second, and swapped 3 drivers for
 slew (run S10). That took the worst FF slew only from 0.3256 to 0.3239 ns, since the wire and the loads set most of it,
-so the net still needs a split in the route repair.
+so the route repair now splits such a net, as above. On R7 the ECO swapped 344 cells in its first round and 6 in its
+second, found one driver over 0.30 ns at FF and swapped it, and the worst slew at FF came to 0.2963 ns (run S11).
 
 Fill and outputs
 ----------------
