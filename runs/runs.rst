@@ -309,3 +309,13 @@ area without macros.
      - 0 in judged rules
      - 8,943
      - S11, the whole sign-off run of layout R7
+   * - S12
+     - 59a08cc
+     - release run of R7, three modes, SIGNOFF PASS with nothing open
+     - +9.5
+     - 0
+     - +2.3
+     - 0
+     - 0 in judged rules
+     - 8,943
+     - S12, the release run of layout R7
