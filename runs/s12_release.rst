@@ -56,7 +56,17 @@ rebuilt view, the kit has no antenna rules, and no macro is a hardened block wit
 Own checks
 ----------
 
-The nine own checks ran after the sign-off command in the same ``make``. Their results are in the README.
+The nine own checks ran after the sign-off command in the same ``make``, and ended ``checks: 0 of 9 missed``. The
+figures equal those after S11: SRAM pins +59.2 ps, SLVT 6.4%, 8 chains of at most 890 flops shifting in 1,146 cycles,
+no unknown control output after reset, March C- in 5,206 cycles on the final netlist (153 s), 6.00 ops a cycle at depths
+8, 9, 12 and 16, the hand-off note's 1,325 packets, and the views within 1 ps of S12 in 18 of 18 figures. The depth
+check reused the Verilator builds of S11, whose sources had not changed, and ran its eight bench runs again in 3 s.
+
+::
+
+    check-march: PASS BENCH PASS, 5206 cycles of at most 8000 (build/flow/final.v, 153 s)
+    check-views-timing: PASS 18 of 18 figures within 1 ps of sign-off, constraints as read equal to sign-off's in 9 of 9
+    checks: 0 of 9 missed
 
 What went unchecked
 -------------------
