@@ -23,6 +23,23 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
 
+# RELEASE 1.0
+# Layout R7 as released, rebuilt from the release commit in a worktree of its own. That commit's
+# flow pins every stage's thread count, so the rebuilt database repeats R7.
+RELEASE_1_0 := 8f13b75
+RELEASE_1_0_TREE := build/release-1.0
+.PHONY: release-1.0 release-1.0-signoff
+release-1.0:
+	set -e
+	mkdir -p build
+	if [ ! -e $(RELEASE_1_0_TREE)/.git ]; then git worktree prune; git worktree add --detach $(RELEASE_1_0_TREE) $(RELEASE_1_0); fi
+	test "$$(git -C $(RELEASE_1_0_TREE) rev-parse --short=7 HEAD)" = "$(RELEASE_1_0)"
+	$(MAKE) -C $(RELEASE_1_0_TREE) final
+
+# The sign-off command compares the rebuilt layout's figures with the runs table of that commit.
+release-1.0-signoff: release-1.0
+	cd $(RELEASE_1_0_TREE) && signoff run signoff/uoc.toml --release -j 12
+
 # HAND-OFF TABLES
 # The pin and port tables of the hand-off note's Integration section.
 .PHONY: port-summary
