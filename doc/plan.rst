@@ -591,7 +591,8 @@ The two clocks are asynchronous, and every crossing goes through a wrapper.
      - two-flop synchronizer in the ring node
    * - ``bist_aborted``, ``bist_fail[17:0]``
      - core, ring
-     - held stable while done is set, copied into ring flops at the rising edge of the synchronized done
+     - held stable while done is set, copied into ring flops at the rising edge of the synchronized done while
+       ``CONTROL.bist_start`` is set (Result copy)
 
 Each crossing has ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``, and the clocks
 get no clock groups. The results are stable for at least two ``ring_clk`` cycles (10 ns) before the copy, far beyond the
@@ -606,14 +607,69 @@ because no ASAP7 scan flop has an asynchronous one. The synchronizer output is a
 ``test_mode`` the reset pin drives the domain directly, so scan capture controls it.
 
 - Core reset alone clears the valid bits, the queue, the build path and the lookup pipeline, holds ``fetch_ready`` and
-  ``uop_valid`` low and abandons a running BIST. On leaving reset the controller answers a request that it finds high with
-  done and ``bist_aborted`` without running, so a request left set neither starts a second run nor hangs (DR-5).
-- Ring reset alone returns the ring registers to their reset values. The core keeps running and sees ``cache_enable`` at 1 and
-  ``bist_start`` at 0. A running BIST completes and its done falls again once the core sees the request low. That done can be
-  shorter than a ``ring_clk`` cycle, so the ring may never see it. After a ring reset the ring master starts a new run to
-  get results.
+  ``uop_valid`` low from the moment ``rst_n`` falls, and abandons a running BIST. On leaving reset the controller answers a
+  request that it finds high with done and ``bist_aborted`` without running, so a request left set neither starts a second
+  run nor hangs (DR-5).
+- Ring reset alone returns the ring registers to their reset values and holds ``ring_out_valid`` low from the moment
+  ``ring_rst_n`` falls. The core keeps running and sees ``cache_enable`` at 1 and ``bist_start`` at 0. A running March
+  completes, and since its request has fallen it ends without raising done. The ring registers keep their reset values
+  until the next request (DR-32).
 
 The interface note gives the edges at which each domain takes its first transfer after reset.
+
+Outputs in reset
+~~~~~~~~~~~~~~~~
+
+Each reset synchronizer clears its two flops asynchronously, so its ``reset`` output rises as soon as the pin falls. The top
+gates three valid or ready outputs with it, so that none of them reads 1 at an edge where the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - port
+     - gate at the top
+     - without the gate
+   * - ``uop_valid[5:0]``
+     - output stage's valid flops and ``!reset``
+     - ops offered at the first ``clk`` edge in reset
+   * - ``fetch_ready``
+     - fetch register's ready flop and ``!reset``
+     - a window offered at the first ``clk`` edge in reset counts as taken by the instruction cache, and the block drops it
+       (DR-31)
+   * - ``ring_out_valid``
+     - ring node's valid flop and ``!ring_reset``
+     - a byte offered at the first ``ring_clk`` edge in reset is sent to the next node
+
+Each gate is one AND after the flop. In func and bist the second synchronizer flop starts the reset path, so each output
+keeps its flop-to-port budget less one gate. In shift ``test_mode`` makes the pin drive ``reset`` directly, and the pin-to-port
+path through the gate is timed like the one to ``uop_valid``.
+
+A packet on the ring that has sent some bytes when ``ring_rst_n`` falls loses the rest, so the next node sees a packet of
+one or two bytes. The gate only moves the cut from the first ``ring_clk`` edge in reset to the fall of the pin, and the node
+after it discards a short packet as it would one cut by its own reset.
+
+Result copy
+~~~~~~~~~~~
+
+The ring node copies ``bist_aborted`` and ``bist_fail`` into its own flops and serves ``STATUS`` and the fail registers from the
+copy. Two conditions make every copy the answer to a request that is still outstanding in the ring domain.
+
+- The controller raises ``bist_done`` only with its synchronized request high. A March whose request has fallen by the end of
+  its drain returns to idle without done, and leaves ``bist_aborted`` and ``bist_fail`` as they were. Done is therefore
+  high only under a request and stays high until the request falls.
+- The node copies at the rising edge of its synchronized done only while ``CONTROL.bist_start`` reads 1.
+
+The qualified crossing needs the results held, and done high, at every copy. Done falls at most five ``clk`` edges after
+``CONTROL.bist_start`` falls (the crossing bound of one core period, two synchronizer edges, one more if the first flop goes
+metastable, and the state edge), which is 5.33 ns. A copy at ``ring_clk`` edge E sees done as it was at edge E-2 and needs
+the request set over the cycle before E. A request cleared at edge E-1 blocks the copy. One cleared earlier and set again by
+E-1 was low for at least three edges, since a write takes a three-byte packet and a ring reset holds the node for two edges
+and is followed by one. Done was then low at E-2, so no rising edge reaches the copy. Done is therefore still high at E.
+
+After a ring reset the node's synchronizer restarts from 0 and ``CONTROL.bist_start`` reads 0 until the next write, so no copy is
+taken until the next request. The interface note gives the outcome for a ring reset in each phase of the end of a March,
+for a request written again while the old March runs, and for a core reset and both resets in the same window.
 
 Modes
 ~~~~~

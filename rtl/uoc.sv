@@ -44,6 +44,8 @@ module uoc #(
 
   logic         reset;
   logic         ring_reset;
+  logic         fetch_ready_registered;
+  logic         ring_out_valid_registered;
 
   logic         ring_cache_enable;
   logic         cache_enable;
@@ -147,7 +149,7 @@ module uoc #(
     .ring_in        (ring_in),
     .ring_in_valid  (ring_in_valid),
     .ring_out       (ring_out),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_out_valid_registered),
     .cache_enable   (ring_cache_enable),
     .bist_start     (bist_start),
     .bist_done      (bist_done),
@@ -206,7 +208,7 @@ module uoc #(
     .clk                (clk),
     .reset              (reset),
     .fetch_valid        (fetch_valid),
-    .fetch_ready        (fetch_ready),
+    .fetch_ready        (fetch_ready_registered),
     .fetch_data         (fetch_data),
     .fetch_va           (fetch_va),
     .fetch_start        (fetch_start),
@@ -377,8 +379,12 @@ module uoc #(
     .uop_pc          (uop_pc)
   );
 
-  // The reset synchronizer asserts at once, so this keeps uop_valid low from the moment rst_n falls.
+  // OUTPUTS IN RESET
+  // Each reset synchronizer asserts at once, so these keep uop_valid and fetch_ready low from the moment
+  // rst_n falls, and ring_out_valid low from the moment ring_rst_n falls, rather than at the first edge.
   assign uop_valid = output_valid & {6{!reset}};
+  assign fetch_ready = fetch_ready_registered & !reset;
+  assign ring_out_valid = ring_out_valid_registered & !ring_reset;
 
   // SCAN
   assign scan_out = 8'd0;

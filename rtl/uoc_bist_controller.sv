@@ -103,9 +103,13 @@ module uoc_bist_controller (
           next_state = STATE_DRAIN;
         end
       end
+      // A March whose request fell while it ran ends without raising bist_done, so done is only ever
+      // high under a request and stays high until the request falls.
       STATE_DRAIN: begin
-        if (wait_count == DRAIN_LAST) begin
+        if (wait_count == DRAIN_LAST && request) begin
           next_state = STATE_DONE;
+        end else if (wait_count == DRAIN_LAST) begin
+          next_state = STATE_IDLE;
         end
       end
       STATE_DONE: begin

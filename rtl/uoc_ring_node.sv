@@ -145,7 +145,9 @@ module uoc_ring_node (
 
   // RESULT COPY
   // Reads are served from a copy taken at the first edge that sees the synchronized done high, because a
-  // core reset clears the controller's results while the synchronized done can still read 1.
+  // core reset clears the controller's results while the synchronized done can still read 1. The copy
+  // also needs CONTROL.bist_start, so after a ring reset the results keep their reset values until the
+  // next request, whatever the March that the reset left running does.
   uoc_synchronizer #(
     .WIDTH (1)
   ) u_done_synchronizer (
@@ -169,7 +171,7 @@ module uoc_ring_node (
     if (reset) begin
       aborted_copy <= 1'b0;
       fail_copy <= 18'h00000;
-    end else if (done_synchronized && done_age == 2'd0) begin
+    end else if (done_synchronized && done_age == 2'd0 && bist_start) begin
       aborted_copy <= bist_aborted;
       fail_copy <= bist_fail;
     end

@@ -67,7 +67,7 @@ reason = "the BIST done level enters the ring domain through the ring node's two
 [[crossing]]
 scheme = "qualified"
 from = ["bist_aborted", "bist_fail"]
-reason = "held by the BIST controller while bist_done is high, and copied by the ring node on the rising edge of the synchronized done"
+reason = "held by the BIST controller while bist_done is high, and copied by the ring node on the rising edge of the synchronized done while CONTROL.bist_start is set, which keeps done high at every copy"
 
 # COVERAGE
 [[coverage.exclude]]
