@@ -12,9 +12,10 @@ CHECKS_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The routed database with its extracted parasitics and the final netlist. A stand-in, such as the
 # placed database with placement estimates (CHECKS_SPEF empty) or the stitched netlist of the scan
 # stage, is named on make's command line and never taken by default.
-CHECKS_DATABASE ?= build/flow/final.odb
-CHECKS_SPEF ?= build/flow/final.spef
-CHECKS_NETLIST ?= build/flow/final.v
+LAYOUT ?= build/eco
+CHECKS_DATABASE ?= $(LAYOUT)/final.odb
+CHECKS_SPEF ?= $(LAYOUT)/final.spef
+CHECKS_NETLIST ?= $(LAYOUT)/final.v
 # A case runs a check in a folder of its own.
 CHECKS_WORK ?= $(CHECKS_BUILD)
 

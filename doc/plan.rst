@@ -541,7 +541,8 @@ register, and the BIST start waits with it. The 8,000-cycle target is counted wi
 ``CONTROL.cache_enable`` at 0 acts like ``bist_hold`` without the macro test. The top synchronizes the bit to ``clk`` with a
 two-flop synchronizer, and a change of the bit invalidates every line. The ring node updates the register at the ``ring_clk``
 edge that sends the response's last byte. The synchronizer presents the new level within three ``clk``
-edges, and the next edge makes lookups miss and clears the valid bits. That is four edges, inside the eight that the interface
+edges, one more if its first flop goes metastable, and the next edge makes lookups miss and clears the valid bits. That is
+at most five edges, inside the eight that the interface
 note allows.
 
 Clocks, resets and modes
@@ -641,13 +642,19 @@ gates three valid or ready outputs with it, so that none of them reads 1 at an e
      - ring node's valid flop and ``!ring_reset``
      - a byte offered at the first ``ring_clk`` edge in reset is sent to the next node
 
-Each gate is one AND after the flop. In func and bist the second synchronizer flop starts the reset path, so each output
-keeps its flop-to-port budget less one gate. In shift ``test_mode`` makes the pin drive ``reset`` directly, and the pin-to-port
-path through the gate is timed like the one to ``uop_valid``.
+Each gate is one AND after the flop, and each output keeps its flop-to-port budget less one gate. The assertion path runs
+from the pin through the synchronizer's asynchronous clear to the port. In func and bist the constraints bound every path
+from ``rst_n`` to one core period and every path from ``ring_rst_n`` to one ring period, so that path is timed too. In shift
+the constraints hold both resets high, since a reset there would clear the chains, and no path from the pins is timed.
 
-A packet on the ring that has sent some bytes when ``ring_rst_n`` falls loses the rest, so the next node sees a packet of
-one or two bytes. The gate only moves the cut from the first ``ring_clk`` edge in reset to the fall of the pin, and the node
-after it discards a short packet as it would one cut by its own reset.
+The fall of a gated output follows the reset pin and not a clock edge. A neighbour that samples ``fetch_ready`` or
+``uop_valid`` at the edge where ``rst_n`` falls can see it change inside its setup window. The neighbours on the west and
+east edges share the core reset, so they are in reset at the same edge and ignore what they sample. The interface note
+says so, and the hand-off note asks the integrator to keep it so (DR-33).
+
+A packet on the ring that has sent some bytes when ``ring_rst_n`` falls loses the rest, so the next node sees a packet of up
+to two bytes, or none if the reset comes before the header. The gate only moves the cut from the first ``ring_clk`` edge in
+reset to the fall of the pin, and the node after it discards a short packet as it would one cut by its own reset.
 
 Result copy
 ~~~~~~~~~~~
@@ -662,10 +669,23 @@ copy. Two conditions make every copy the answer to a request that is still outst
 
 The qualified crossing needs the results held, and done high, at every copy. Done falls at most five ``clk`` edges after
 ``CONTROL.bist_start`` falls (the crossing bound of one core period, two synchronizer edges, one more if the first flop goes
-metastable, and the state edge), which is 5.33 ns. A copy at ``ring_clk`` edge E sees done as it was at edge E-2 and needs
-the request set over the cycle before E. A request cleared at edge E-1 blocks the copy. One cleared earlier and set again by
-E-1 was low for at least three edges, since a write takes a three-byte packet and a ring reset holds the node for two edges
-and is followed by one. Done was then low at E-2, so no rising edge reaches the copy. Done is therefore still high at E.
+metastable, and the state edge), which is 5.33 ns. Done's own crossing back to the node's first flop takes up to one more
+core period, 6.4 ns in all. A copy at ``ring_clk`` edge E sees done as it was at edge E-2 and needs the request set over the
+cycle before E. A request cleared at edge E-1 blocks the copy. One cleared earlier and set again by E-1 was low for at least
+three edges (15 ns), since a write takes a three-byte packet and a ring reset holds the node for two edges and is followed
+by one. Done had then fallen for 8.6 ns or more at E-2, so no rising edge reaches the copy. Done is therefore still high at
+E. The argument needs ``clk`` running, as in every mode that runs BIST.
+
+``STATUS.bist_done`` is not the synchronized done itself. It reads 1 only once the synchronized done has stayed high for
+three ``ring_clk`` edges after the copy. A core reset that clears the results between the node's first sample of done and
+its copy also pulls done low at the first ``clk`` edge in reset, so the synchronized done falls before it is confirmed and
+the copy of the cleared results never reads as a finished run. The controller then answers the request, still high, with
+done and ``bist_aborted`` after its 16 wake cycles, and that answer is copied and confirmed in turn (DR-5).
+
+A core reset after ``STATUS.bist_done`` has read 1 does the same, so the aborted answer replaces a valid result. A master
+that reads ``STATUS`` once and then the fail registers can take the fail registers of the aborted answer, all 0, for those
+of the run. The BIST sequence of the interface note therefore ends its reads with a second read of ``STATUS``, and the
+fail registers stand only if it still reads done without aborted (DR-34).
 
 After a ring reset the node's synchronizer restarts from 0 and ``CONTROL.bist_start`` reads 0 until the next write, so no copy is
 taken until the next request. The interface note gives the outcome for a ring reset in each phase of the end of a March,

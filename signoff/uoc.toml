@@ -3,15 +3,22 @@ design = "design.json"
 # The equivalence and gate-level checks of 73,000 cells outlast the default time-outs.
 patience = 4
 
-# A run on an earlier stage's database (-D stage=global_route) judges the netlist checks before
-# routing ends. Only the final database is sign-off.
+# A run on an earlier stage's database of the ECO (-D stage=functional) judges the netlist checks
+# before the ECO ends. Only the final database is sign-off.
 [vars]
 stage = "final"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+odb = "build/eco/$stage.odb"
+gds = "build/eco/final.gds"
+
+# RELEASE 1.1
+# Layout R8 is layout R7 of release 1.0 with the ECO of release 1.1, and keeps R7's ports, pins,
+# outline, placement and clock tree.
+[frozen]
+start = "build/release-1.0/build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # MODES
 [[mode]]
