@@ -684,8 +684,9 @@ done and ``bist_aborted`` after its 16 wake cycles, and that answer is copied an
 
 A core reset after ``STATUS.bist_done`` has read 1 does the same, so the aborted answer replaces a valid result. A master
 that reads ``STATUS`` once and then the fail registers can take the fail registers of the aborted answer, all 0, for those
-of the run. The BIST sequence of the interface note therefore ends its reads with a second read of ``STATUS``, and the
-fail registers stand only if it still reads done without aborted (DR-34).
+of the run. A master that can see a core reset during its reads should read ``STATUS`` again after the fail registers and
+take them only if it still reads done without aborted. The interface note says so, but the BIST sequence that the bench
+and the hand-off note follow does not yet make that read (DR-34, open).
 
 After a ring reset the node's synchronizer restarts from 0 and ``CONTROL.bist_start`` reads 0 until the next write, so no copy is
 taken until the next request. The interface note gives the outcome for a ring reset in each phase of the end of a March,
