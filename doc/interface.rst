@@ -25,7 +25,8 @@ Ports
    * - ``rst_n``
      - in
      - south
-     - core reset, asynchronous assertion, active low
+     - core reset, active low, asserted asynchronously at its synchronizer and at ``fetch_ready`` and ``uop_valid``
+       (see Resets)
    * - ``fetch_valid``
      - in
      - west
@@ -33,7 +34,8 @@ Ports
    * - ``fetch_ready``
      - out
      - west
-     - the block takes the window at this edge; driven from flops only
+     - the block takes the window at this edge. Driven from a flop and held low by the core reset, with no path from
+       the west inputs.
    * - ``fetch_data[255:0]``
      - in
      - west
@@ -85,7 +87,7 @@ Ports
    * - ``uop_valid[5:0]``
      - out
      - east
-     - valid slots, always a prefix (slot k valid implies slots below k valid)
+     - valid slots, always a prefix (slot k valid implies slots below k valid), held low by the core reset
    * - ``uop_ready``
      - in
      - east
@@ -106,7 +108,7 @@ Ports
    * - ``ring_rst_n``
      - in
      - south
-     - ring reset, asynchronous assertion, active low
+     - ring reset, active low, asserted asynchronously at its synchronizer and at ``ring_out_valid`` (see Resets)
    * - ``ring_in[7:0]``, ``ring_in_valid``
      - in
      - south
@@ -114,7 +116,7 @@ Ports
    * - ``ring_out[7:0]``, ``ring_out_valid``
      - out
      - south
-     - ring bytes to the next node
+     - ring bytes to the next node, ``ring_out_valid`` held low by the ring reset
    * - ``scan_en``, ``test_mode``
      - in
      - south
@@ -463,8 +465,25 @@ Register map
      - 0x00
      - bit t is tag macro t, read only
 
-``bist_done`` is the core's done flag after synchronization to ``ring_clk``. ``bist_aborted``, ``bist_fail`` and the fail bits
-are the ring node's copy, taken at the rising edge of the synchronized done, and are valid while ``bist_done`` reads 1.
+BIST results
+~~~~~~~~~~~~
+
+``STATUS`` and the three fail registers read the ring node's copy of the core's BIST results.
+
+- The core raises its done flag only while it sees ``bist_start`` set, and keeps it high until it sees ``bist_start``
+  clear. The node synchronizes the flag to ``ring_clk`` with two flops.
+- The node copies ``bist_aborted`` and the fail bits at the first ``ring_clk`` edge that sees the synchronized done high,
+  and only while ``CONTROL.bist_start`` reads 1. Every copy therefore answers a request that is still set.
+- ``STATUS.bist_done`` reads 1 once the synchronized done has stayed high for three more ``ring_clk`` edges after the copy,
+  so a read whose third byte is sampled at the third edge after the copy or later sees it. That is 5 to 6 ``ring_clk``
+  cycles after the core raises done. It reads 0 again as soon as the synchronized done has fallen.
+- While ``STATUS.bist_done`` reads 1, the copy is the result of the run that it answers. After done falls the node keeps
+  the last copy until the next copy or a ring reset, so ``STATUS`` reads 0x04 after a failing run and 0x02 after an aborted
+  answer, and the fail registers keep their bits, until the next done.
+
+The three edges of confirmation cover a core reset. It clears the results and the done flag at one core edge, and if that
+edge falls just before the copy, the copy holds cleared bits. The fall of done then reaches the node within the next two
+edges, so ``STATUS`` never shows done with such a copy.
 
 Cache enable
 ~~~~~~~~~~~~
@@ -477,9 +496,10 @@ BIST sequence
 ~~~~~~~~~~~~~
 
 #. Write ``CONTROL`` with ``bist_start`` set (``cache_enable`` as wanted).
-#. Read ``STATUS`` until ``bist_done`` is 1.
+#. Read ``STATUS`` until ``bist_done`` is 1. Until then bits 1 and 2 hold the copy of the last done. With bit 1 set the
+   answer is aborted, and the master runs step 4 and starts again.
 #. Read ``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH`` and ``FAIL_TAG``. A set bit marks a failing macro.
-#. Write ``CONTROL`` with ``bist_start`` clear. ``bist_done`` then falls.
+#. Write ``CONTROL`` with ``bist_start`` clear. ``bist_done`` then falls, and bits 1 and 2 keep the copy.
 
 The run takes about 5,200 core cycles and at most 8,000 from the write of step 1 to the read of step 3. The controller runs
 March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) on all 18 macros at once, first with the solid background
@@ -492,18 +512,132 @@ ends every cached line is invalidated.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+Each reset pin enters a two-flop synchronizer in its own domain. The two flops clear asynchronously as the pin falls, and
+they are the only flops of the block that do. Every other flop of the domain takes its reset value at the first rising edge
+of its clock with the pin low, so each clock must run while its reset is low, and a reset asserted while its clock is
+stopped takes effect at the first edge. The domain leaves reset at the second rising edge of its clock after the pin rises.
 
-- Core reset alone (``rst_n``). While it is low ``fetch_ready``, ``uop_valid`` and the valid bits are 0, redirects are ignored
-  and a running BIST is abandoned. The core domain leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. A
-  redirect or window sampled at the third edge after ``rst_n`` rises, or later, is taken. ``fetch_ready`` may rise after the
-  second edge. On leaving reset the core answers a ``bist_start`` that it finds high with done and ``bist_aborted``, without
-  running, so a request left set neither starts a second run nor hangs.
-- Ring reset alone (``ring_rst_n``). The ring registers return to their reset values, ``ring_out_valid`` is 0 and any packet in
-  the node is lost. The core keeps running and sees ``cache_enable`` at 1 and ``bist_start`` at 0. A BIST already running
-  completes, and its done flag falls again once the core sees the request low. A packet whose first byte is sampled at the
-  third ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is served.
-- Both resets together act as each alone.
+Three outputs are the exception at the ports. Each is gated by its synchronizer, so it is low from the moment the pin falls
+and at every edge while the pin is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - output
+     - reset
+     - after the pin rises
+   * - ``fetch_ready``
+     - ``rst_n``
+     - low at the first three ``clk`` edges, and may be high from the fourth
+   * - ``uop_valid[5:0]``
+     - ``rst_n``
+     - low until the first bundle of a stream
+   * - ``ring_out_valid``
+     - ``ring_rst_n``
+     - low until the node forwards the first byte of a packet whose first byte it samples at the third ``ring_clk``
+       edge or later
+
+Core reset
+~~~~~~~~~~
+
+- While ``rst_n`` is low, ``fetch_ready`` and ``uop_valid`` are 0. From the first ``clk`` edge with ``rst_n`` low the valid
+  bits are clear, redirects and windows are ignored, and a running BIST is abandoned with its results and the macros' fail
+  bits cleared and done low.
+- The core domain leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. A redirect sampled at the third
+  edge or later is taken. ``fetch_ready`` is low at the first three edges, so the first window is taken at the fourth edge
+  at the earliest.
+- The ring registers do not change. ``STATUS.bist_done`` falls within two or three ``ring_clk`` edges of the first ``clk``
+  edge in reset, and bits 1 and 2 and the fail registers keep the copy of the last done.
+- On leaving reset the core waits 16 cycles and then answers a ``bist_start`` that it finds set with done and
+  ``bist_aborted``, and fail bits of 0, without running. The answer comes about 18 core cycles after ``rst_n`` rises, and
+  ``STATUS`` reads 0x03 5 to 6 ``ring_clk`` cycles later. A request left set thus neither starts a second run nor hangs. A
+  ``bist_start`` found clear leaves the core idle, with no answer.
+
+Ring reset
+~~~~~~~~~~
+
+- While ``ring_rst_n`` is low, ``ring_out_valid`` is 0. From the first ``ring_clk`` edge with ``ring_rst_n`` low the ring
+  registers hold their reset values (``CONTROL`` 0x01, ``STATUS`` and the fail registers 0x00), the node drops every byte it
+  receives, and the core sees ``cache_enable`` at 1 within three ``clk`` edges and ``bist_start`` at 0. The core keeps
+  running and delivering ops.
+- The next node sees only the bytes that it sampled before ``ring_rst_n`` fell. A packet under way at the fall therefore
+  reaches it cut short, as one or two bytes followed by an edge with ``ring_out_valid`` low, and the rest of the packet is
+  never sent. A header that left before the fall stays sent. A node of this block ignores such a packet, because a write
+  acts and a read answers only at the third byte. The master gets no response to a packet that the reset cut.
+- After ``ring_rst_n`` rises, the node serves a packet whose first byte it samples at the third ``ring_clk`` edge or later.
+  It drops the rest of a packet that was under way when the reset ended.
+- No BIST result is copied until the done of the next request, since ``CONTROL.bist_start`` reads 0 until it is written
+  again. A March that was running goes on to its end and ends without raising done. The table below gives the outcome near
+  the end of a March.
+
+Both resets
+~~~~~~~~~~~
+
+Each domain acts as under its own reset. A running March is abandoned, the ring registers return to their reset values, and
+the core leaves reset idle, since it finds ``bist_start`` clear. A ``bist_start`` written after the ring's release is
+answered with done and ``bist_aborted`` if the core finds it set at the end of its 16-cycle wait, and starts a March if it
+comes later.
+
+Resets at the end of a March
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core ends a March at a ``clk`` edge, the done edge, where it raises done if it still sees the request set, 5,127 core
+cycles after ``bist_start`` rises when the cache is idle. The core sees ``bist_start`` through two flops, 2 to 3 ``clk``
+edges after it changes. In the rows below the master has started a run with a failing macro (step 1), and the reset comes
+in the phase named. ``STATUS`` and the fail registers are given as they read from the first packet served after the reset
+until the next request is answered, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - reset and phase
+     - core
+     - ``STATUS`` and fail registers
+   * - ring reset, in the March or the drain before the done edge
+     - finishes the March with the line cache disabled, and ends without done
+     - 0x00 and 0x00
+   * - ring reset at the done edge, the pin falling at most about 5 ns before it
+     - either as the row above, or done rises with the March's results and falls within five ``clk`` edges of
+       ``bist_start`` falling, while the node is still in reset
+     - 0x00 and 0x00
+   * - ring reset while done is high and ``STATUS.bist_done`` still reads 0
+     - done falls within five ``clk`` edges of ``bist_start`` falling
+     - 0x00 and 0x00. A copy already taken is cleared, and the run's results are lost to the ring.
+   * - ring reset after ``STATUS.bist_done`` has read 1 (steps 2 and 3)
+     - as the row above
+     - 0x00 and 0x00. Registers read before the reset gave the run's results, and those not yet read are lost.
+   * - ring reset after the master has cleared ``bist_start`` (step 4), before ``STATUS.bist_done`` reads 0
+     - done falls as in step 4
+     - 0x00 and 0x00
+   * - ``bist_start`` written again after a ring reset of the first row, while the March still runs
+     - with ``bist_start`` set at least about 3 ns before the done edge, the March raises done with its own results.
+       Set after the done edge, the March ends without done and a fresh March starts on the request. Between the two
+       either happens.
+     - 0x00 and 0x00 until the answer, then 0x01 or 0x05 and the fail bits of the March that answered. A fresh March
+       answers about 5,130 core cycles after the write. A write after a reset of the other rows always starts a fresh
+       March, since done has fallen before the write can reach the core.
+   * - core reset before the done edge, or at it
+     - abandons the March and clears its results. It answers the request that it finds set with done and
+       ``bist_aborted`` about 18 core cycles after ``rst_n`` rises.
+     - ``STATUS`` reads done 0 with the copy of the run before in bits 1 and 2, and the fail registers keep that copy,
+       until the answer. Then 0x03 and 0x00, and 0x02 and 0x00 after step 4.
+   * - core reset while done is high and ``STATUS.bist_done`` still reads 0
+     - as the row above. The node may already have copied the run's results, or cleared bits.
+     - ``STATUS.bist_done`` does not read 1 with that copy. 0x03 and 0x00 after the answer, 0x02 and 0x00 after step 4.
+   * - core reset after ``STATUS.bist_done`` has read 1, ``bist_start`` still set (step 3)
+     - as the row above
+     - ``STATUS`` reads done 0 with the run's copy until the answer, then 0x03 and 0x00. A fail register read in between
+       returns the run's bits or 0x00. A ``STATUS`` read after ``FAIL_TAG`` that gives 0x01 or 0x05 confirms the bits.
+   * - core reset after the master has cleared ``bist_start``, before ``STATUS.bist_done`` reads 0
+     - leaves reset idle. If it still sees the request at the end of its 16-cycle wait, it raises an aborted done, which
+       the node does not copy because ``CONTROL.bist_start`` reads 0.
+     - ``STATUS`` reads done 0 with the run's copy in bits 1 and 2 (0x04 for the failing run), and the fail registers keep
+       the run's bits
+   * - both resets, in any of these phases
+     - abandons the March and leaves reset idle
+     - 0x00 and 0x00, ``CONTROL`` 0x01
 
 Where requests meet
 -------------------
@@ -530,6 +664,10 @@ Where requests meet
    * - cache disable and traffic
      - as for BIST, without the macro test
    * - core reset and ring read
-     - the read returns the copy taken at the last done, never bits being cleared
+     - the read returns the node's copy, never bits that are being cleared
    * - ring write of ``bist_start`` during core reset
      - the core answers it with ``bist_aborted`` once out of reset
+   * - ring reset or core reset and the end of a March
+     - as the table of Resets at the end of a March gives it
+   * - ring reset and a packet on the ring
+     - the next node sees the bytes it sampled before ``ring_rst_n`` fell, so a packet under way is cut short
