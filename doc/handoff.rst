@@ -698,9 +698,8 @@ Ring registers
 --------------
 
 Each instance has one node on the configuration ring, ``uoc_ring_node``, clocked by ``ring_clk``. Its six registers are
-8 bits wide at addresses 0x00 to 0x05. The tables below come from the RTL and from the interface note (Interface of
-libreville-uoc, sections Packet format, Register map and Resets), and the last part of this section lists where the two
-differ.
+8 bits wide at addresses 0x00 to 0x05. The tables below follow the RTL and the interface note (Interface of
+libreville-uoc, sections Packet format, Register map, BIST results and Resets), which agree.
 
 Register map
 ~~~~~~~~~~~~
@@ -818,9 +817,10 @@ The reset value is the one after a ring reset. A core reset changes no ring regi
 - ``STATUS.bist_done`` is the controller's done after a two-flop synchronizer, and reads 1 only once the synchronized done
   has stayed high for three more ``ring_clk`` edges, 5 to 6 edges after the controller raises it.
 - ``bist_aborted``, ``bist_fail`` and the three fail registers read the node's copy of the controller's results. The copy is
-  taken at the first edge that sees the synchronized done high and is kept until the next such edge or a ring reset. It is
-  the result of the run only while ``bist_done`` reads 1. At other times it still holds the last run's bits, so
-  ``STATUS`` reads 0x04 during the run that follows a failing one.
+  taken at the first edge that sees the synchronized done high, only while ``CONTROL.bist_start`` reads 1, and is kept
+  until the next copy or a ring reset. It is the result of the run only while ``bist_done`` reads 1. At other times it
+  still holds the last run's bits, so ``STATUS`` reads 0x04 during the run that follows a failing one, and 0x02 after an
+  aborted answer.
 
 Packets
 ~~~~~~~
@@ -839,9 +839,11 @@ Resets
 ~~~~~~
 
 Each reset pin enters a ``uoc_reset_synchronizer``, whose two flops clear asynchronously. Every other flop of the domain
-takes the reset at its next clock edge, so each clock must run while its reset is low. The ring node leaves reset at the
-second ``ring_clk`` edge after ``ring_rst_n`` rises and serves a packet whose first byte it samples at the third edge or
-later. The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
+takes the reset at its next clock edge, so each clock must run while its reset is low. The synchronizer's output also
+gates ``fetch_ready`` and ``uop_valid`` in the core and ``ring_out_valid`` in the ring, so these three are low from the
+moment their pin falls. The ring node leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises and serves a
+packet whose first byte it samples at the third edge or later. The core leaves reset at the second ``clk`` edge after
+``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -853,8 +855,9 @@ later. The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
      - both resets
    * - every packet
      - served as usual. The node runs on ``ring_clk`` and does not see the core reset.
-     - none served. From the first ``ring_clk`` edge with the pin low the node drops every byte it receives and keeps
-       ``ring_out_valid`` low. A header that left before that edge stays sent as a packet of one or two bytes.
+     - none served. ``ring_out_valid`` is low from the fall of the pin, and from the first ``ring_clk`` edge with the pin
+       low the node drops every byte it receives. The bytes that the next node sampled before the fall stay sent, so a
+       packet under way reaches it as one or two bytes.
      - as a ring reset
    * - ``ID``
      - reads 0x55. A write is ignored and answered.
@@ -868,7 +871,7 @@ later. The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
    * - ``CONTROL.bist_start``
      - kept, and read and written as usual. If it reads 1 when the core leaves reset, the controller waits 16 cycles and
        answers with done and ``bist_aborted`` without running, about 18 core cycles after ``rst_n`` rises.
-     - back to 0. A running March goes on to its end, and its done then lasts one core cycle.
+     - back to 0. A running March goes on to its end and ends without raising done.
      - 0. The core leaves reset idle and gives no answer.
    * - ``STATUS.bist_done``
      - falls. The controller clears done at the first ``clk`` edge in reset, and the synchronizer passes the fall within
@@ -878,27 +881,8 @@ later. The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
    * - ``STATUS.bist_aborted``, ``STATUS.bist_fail``, ``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH``, ``FAIL_TAG``
      - keep the copy of the last done through the reset. The aborted answer replaces it with ``bist_aborted`` 1 and every
        fail bit 0.
-     - 0. If a March was running, its one-cycle done may still reach the copy later, without ``bist_done`` reading 1.
+     - 0, until the done of the next request. The node copies only while ``CONTROL.bist_start`` reads 1.
      - 0
-
-Where the interface note and the RTL differ
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The tables follow the RTL. In five places the interface note differs from it or leaves the behaviour open.
-
-- The note makes ``STATUS.bist_done`` the core's done after synchronization. The RTL adds three ``ring_clk`` edges of
-  confirmation before it reads 1, which the ring and BIST note (Ring node and BIST, section Results from the core)
-  explains.
-- The note calls the aborted and fail bits valid while ``bist_done`` reads 1 and is silent on other times. The RTL keeps the
-  last copy after done falls, and the bench's polls read ``STATUS`` 0x04 during every run after its first failing one.
-- The note says that a ring reset loses any packet in the node. The RTL drops the rest of the packet, but a header that
-  left before the reset stays sent, so the next node or the master sees a packet of one or two bytes.
-- The note says that a ring reset returns the registers to their reset values. It does, but a March that was running then
-  ends later with a done of one core cycle. About one time in five (1.07 ns of each 5 ns ``ring_clk`` period) the node
-  catches it and copies that run's results, so ``STATUS`` may read 0x04 and the fail registers nonzero with no request
-  made since the reset.
-- The note calls both resets asynchronous in assertion. Only the synchronizer flops are. The registers clear at the first
-  edge of their clock with the reset low, so a reset asserted while the clock is stopped takes effect at its first edge.
 
 BIST over the ring
 ------------------
@@ -1053,11 +1037,11 @@ Ring registers give them and needs nothing from the master.
      - The list as the bench sends it cannot tell the two apart. A master that must reads ``STATUS`` once more after
        ``FAIL_TAG`` and keeps the bits only if it reads 0x01 or 0x05.
    * - core reset in step 4
-     - ``bist_start`` is already 0, so there is no answer. ``STATUS`` reads done 0 and keeps the run's copy.
+     - ``bist_start`` is already 0, so the node copies no answer. ``STATUS`` reads done 0 and keeps the run's copy.
      - Nothing. The step ends as usual.
    * - ring reset in step 1 or 2
      - ``CONTROL`` 0x01, ``STATUS`` and the fail registers 0x00. The packet under way gets no response. The March goes
-       on to its end, and its one-cycle done may still load the copy (see Where the interface note and the RTL differ).
+       on to its end without raising done, so the registers stay 0x00 until the next request is answered.
      - Send again from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and start again at step 1.
    * - ring reset in step 3 or 4
      - ``CONTROL`` 0x01, ``STATUS`` and the fail registers 0x00, so results not yet read are lost. The controller sees
@@ -1068,9 +1052,11 @@ Ring registers give them and needs nothing from the master.
      - Start again at step 1.
 
 After a ring reset in step 2 the bench's ``test=ring_reset`` waits 6,000 core cycles for the March to end, reads
-``STATUS`` until done reads 0 and runs steps 1 to 4 again. A start sent while the old March still runs is answered at that
-March's end, since the controller looks at the request only in ``IDLE``, ``DONE`` and ``WAKE``. The old March tested every
-macro in full, so its result stands. We derive this from the controller and have not simulated it.
+``STATUS`` until done reads 0 and runs steps 1 to 4 again. A master need not wait. A start sent while the old March still
+runs is answered at that March's end if the controller sees the request by the March's last drain cycle, and otherwise
+by a fresh March that the request starts. The old March tested every macro in full, so its result stands either way. The
+interface note (Interface of libreville-uoc, section Resets at the end of a March) gives the outcome in each phase. We
+derive this from the RTL, and the bench does not simulate it.
 
 Check of the sequence
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1378,8 +1364,8 @@ Limits
   instances come from the packet format and are not simulated.
 - The aborted answer and the resets in mid-sequence are not in the checked list. The rows of core resets rest on the RTL
   and the bench's ``test=core_reset``, which reads ``FAIL_SLOT_LOW`` across a core reset and accepts either the run's bit
-  or 0. The rows of ring resets rest on the RTL and ``test=ring_reset``. The one-cycle done that may reach the copy after
-  a ring reset, and a start answered at the end of a March already under way, come from the RTL alone.
+  or 0. The rows of ring resets rest on the RTL and ``test=ring_reset``. A ring reset in the last cycles of a March, and a
+  start answered by a March already under way, come from the RTL alone.
 - The list gives the fail registers as any byte, since the bench injects a different fault in each run. The check holds
   the packets and the ``STATUS`` patterns, and the fail bits are judged by the bench itself.
 - The second ``STATUS`` read that detects a core reset in step 3 is advice. The bench does not send it, so the list does
