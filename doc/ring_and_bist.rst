@@ -40,9 +40,15 @@ come straight from the ``CONTROL`` flops.
 Results from the core
 ~~~~~~~~~~~~~~~~~~~~~
 
-``bist_done`` enters a two-flop ``uoc_synchronizer``. At the first edge that sees the synchronized done high, the node copies
-``bist_aborted`` and ``bist_fail`` into its own flops, and ``STATUS``, ``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH`` and ``FAIL_TAG``
-read that copy. ``STATUS.bist_done`` reads 1 only once the synchronized done has stayed high for three more edges.
+``bist_done`` enters a two-flop ``uoc_synchronizer``. At the first edge that sees the synchronized done high, and only while
+``CONTROL.bist_start`` is set, the node copies ``bist_aborted`` and ``bist_fail`` into its own flops. ``STATUS``,
+``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH`` and ``FAIL_TAG`` read that copy. ``STATUS.bist_done`` reads 1 only once the synchronized
+done has stayed high for three more edges. The copy stays after done falls, until the next copy or a ring reset, so
+``STATUS`` reads 0x04 between runs after a failing one and 0x02 after an aborted answer.
+
+The controller raises done only while it sees the request, so with the condition on ``CONTROL.bist_start`` every copy is
+the answer to a request still set in the ring. The plan (Plan of libreville-uoc, section Result copy) shows that done is
+still high, and the results held, at every copy.
 
 We added the three edges because a core reset clears the controller's results and its done at the same core edge. If that
 edge comes just before the copy, the copy holds cleared bits. The synchronizer then passes the fall of done within the next
@@ -75,15 +81,17 @@ Reset
 ~~~~~
 
 ``ring_rst_n`` is released through ``uoc_reset_synchronizer``, so the node's logic leaves reset at the second ``ring_clk``
-edge after the pin rises. The registers return to ``ID`` 0x55, ``CONTROL`` 0x01 and a cleared copy, and ``ring_out_valid``
-is 0.
+edge after the pin rises. The registers return to ``ID`` 0x55, ``CONTROL`` 0x01 and a cleared copy at the first edge with
+the pin low. The top gates ``ring_out_valid`` with the synchronizer's output, so the port is 0 from the moment the pin
+falls.
 
 - The flop that remembers the last ``ring_in_valid`` keeps sampling it during reset. The node can then tell a packet whose
   first byte arrives at the third edge, which it serves, from the tail of a packet that was under way when the reset ended.
 - The tail of a packet cut by a reset is dropped rather than forwarded, so the next node never parses a middle byte as a
   header. Bytes past the third of an overlong packet are dropped the same way.
-- A header that left before the reset stays sent. The next node sees a one-byte or two-byte packet and ignores it, because a
-  write acts only at the third byte.
+- The bytes that the next node sampled before the pin fell stay sent, and the byte on ``ring_out`` at the fall is withdrawn.
+  The next node sees a one-byte or two-byte packet and ignores it, because a write acts and a read answers only at the
+  third byte.
 
 BIST controller
 ---------------
@@ -115,12 +123,14 @@ handshake.
      - the last operation is issued
    * - ``DRAIN``
      - ``bist_hold``, ``bist_select``
-     - after 3 cycles, with the fail bits captured
+     - after 3 cycles, to ``DONE`` with the fail bits captured if the request is high, else to ``IDLE`` with the results
+       unchanged
    * - ``DONE``
      - ``bist_done``
      - the synchronized request is low
 
-``bist_hold`` rises at the edge that first sees the synchronized request and falls with ``bist_select`` when done rises.
+``bist_hold`` rises at the edge that first sees the synchronized request and falls with ``bist_select`` when the drain
+ends, whether done rises or not.
 The line cache waits for ``bist_hold`` to fall before it serves lookups again, and every line is invalid by then. Every
 signal to the collars comes from a flop, because it fans out to 18 collars spread along both macro rows.
 
@@ -240,9 +250,12 @@ sure to see done low. It then judges the synchronized request, which by then hol
 found high is answered with done and ``bist_aborted`` and fail bits of 0, without a run. A request that rises later starts
 a normal run.
 
-A ring reset clears ``bist_start`` and leaves the controller running. The run completes, done rises, and it falls again once
-the controller sees the request low. That done can be too short for the ring to see, so the ring master starts a new run
-after a ring reset.
+A ring reset clears ``bist_start`` and leaves the controller running. The March completes, and since the controller no longer
+sees the request at the end of the drain, it returns to ``IDLE`` without raising done. If the reset comes within the
+request's crossing of the drain's end, done may still rise and then falls within five core edges of ``bist_start``
+falling, while the node is held in reset. The node copies nothing after a ring reset until the next request, so the ring
+master starts a new run to get results. The interface note (Interface of libreville-uoc, section Resets at the end of a
+March) gives the outcome in each phase.
 
 Wrappers and crossings
 ----------------------
