@@ -130,36 +130,6 @@ Normal use
 - ``uoc_func_SS.sdc`` and the other eight SDC views give the budgets that the neighbours must meet on their side of each
   port, in the corner and mode of each file.
 
-Views of layout R2
-------------------
-
-``make views`` on the final files of layout R2 (routed, filled, extracted) passed every check:
-
-::
-
-    wires: 75284 nets, 420 M7 shapes
-    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
-    corners: uop_valid clock-to-output at the lightest load 672.1 at the slow corner, 409.8 at the fast corner
-    corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.62, voltages 0.63 and 0.77
-
-The two timing sessions took 166 s each with the 150 MB SPEF. The figures further down come from the placed stand-in
-on which the views were first built.
-
-On layout R3 the same target passed every check again::
-
-    wires: 75368 nets, 418 M7 shapes
-    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
-    corners: uop_valid clock-to-output at the lightest load 671.6 at the slow corner, 408.0 at the fast corner
-    corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.61, voltages 0.63 and 0.77
-
-So it did on layout R5, the signed-off one, where each timing session read one corner::
-
-    wires: 75310 nets, 514 M7 shapes
-    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
-    corner SS: setup WNS 8.6 ps, hold WNS 22.8 ps, uop_valid arrival 706.2 ps
-    corner FF: setup WNS 163.5 ps, hold WNS 2.6 ps, uop_valid arrival 429.6 ps
-    corners: uop_valid clock-to-output at the lightest load 676.3 at the slow corner, 411.1 at the fast corner
-
 Making the views
 ----------------
 

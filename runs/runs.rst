@@ -319,3 +319,67 @@ area without macros.
      - 0 in judged rules
      - 8,943
      - S12, the release run of layout R7
+
+Hand-off views of earlier layouts
+---------------------------------
+
+The hand-off note (Hand-off views of libreville-uoc) gives the views of the released layout. ``make views`` was also run
+on the final files (routed, filled, extracted) of layouts R2, R3 and R5, and passed every check on each. These layouts
+had the die of RTL 612e74c, whose M7 grid held 4,759 tracks, so their abstracts reserve 1,587 of them, where the present
+die has 4,698 and 1,566.
+
+On R2::
+
+    wires: 75284 nets, 420 M7 shapes
+    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
+    corners: uop_valid clock-to-output at the lightest load 672.1 at the slow corner, 409.8 at the fast corner
+    corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.62, voltages 0.63 and 0.77
+
+The two timing sessions took 166 s each with the 150 MB SPEF. Until then the views had been built only on the placed
+stand-in, from which some of the hand-off note's figures still come.
+
+On R3::
+
+    wires: 75368 nets, 418 M7 shapes
+    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
+    corners: uop_valid clock-to-output at the lightest load 671.6 at the slow corner, 408.0 at the fast corner
+    corners: 446 clock-to-output arcs, fast over slow 0.49 to 0.61, voltages 0.63 and 0.77
+
+On R5, the layout signed off by S8, each timing session read one corner::
+
+    wires: 75310 nets, 514 M7 shapes
+    abstract: 4759 M7 tracks, 1587 free, 3172 obstructed, 0 partly obstructed, 1587 reserved (33.3%)
+    corner SS: setup WNS 8.6 ps, hold WNS 22.8 ps, uop_valid arrival 706.2 ps
+    corner FF: setup WNS 163.5 ps, hold WNS 2.6 ps, uop_valid arrival 429.6 ps
+    corners: uop_valid clock-to-output at the lightest load 676.3 at the slow corner, 411.1 at the fast corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2
+     - R3
+     - R5
+   * - nets read by the wire check
+     - 75,284
+     - 75,368
+     - 75,310
+   * - M7 shapes
+     - 420
+     - 418
+     - 514
+   * - free M7 tracks of all
+     - 1,587 of 4,759
+     - 1,587 of 4,759
+     - 1,587 of 4,759
+   * - ``uop_valid`` clock to output at the lightest load, SS and FF (ps)
+     - 672.1, 409.8
+     - 671.6, 408.0
+     - 676.3, 411.1
+   * - fast over slow, over all clock-to-output arcs
+     - 0.49 to 0.62
+     - 0.49 to 0.61
+     - not printed
+
+The check of the view timing against sign-off did not exist on these layouts, so their views were not timed against a
+sign-off run.
