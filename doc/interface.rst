@@ -582,11 +582,12 @@ comes later.
 Resets at the end of a March
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core ends a March at a ``clk`` edge, the done edge, where it raises done if it still sees the request set, 5,127 core
-cycles after ``bist_start`` rises when the cache is idle. The core sees ``bist_start`` through two flops, 2 to 3 ``clk``
-edges after it changes. In the rows below the master has started a run with a failing macro (step 1), and the reset comes
-in the phase named. ``STATUS`` and the fail registers are given as they read from the first packet served after the reset
-until the next request is answered, unless the row says otherwise.
+The core ends a March with three drain cycles, in which the last reads are compared, and then at a ``clk`` edge, the done
+edge, raises done if it still sees the request set. The done edge comes 5,127 core cycles after ``bist_start`` rises when
+the cache is idle. The core sees ``bist_start`` through two flops, 2 to 3 ``clk`` edges (about 3 ns) after it changes, and a
+ring reset clears it at the first ``ring_clk`` edge with ``ring_rst_n`` low. In the rows below the master has started a run
+with a failing macro (step 1), and the reset comes in the phase named. ``STATUS`` and the fail registers are given as they
+read from the first packet served after the reset until the next request is answered, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -595,12 +596,16 @@ until the next request is answered, unless the row says otherwise.
    * - reset and phase
      - core
      - ``STATUS`` and fail registers
-   * - ring reset, in the March or the drain before the done edge
+   * - ring reset in the March, its first ``ring_clk`` edge in reset more than about 3 ns before the done edge
      - finishes the March with the line cache disabled, and ends without done
      - 0x00 and 0x00
-   * - ring reset at the done edge, the pin falling at most about 5 ns before it
-     - either as the row above, or done rises with the March's results and falls within five ``clk`` edges of
-       ``bist_start`` falling, while the node is still in reset
+   * - ring reset during the drain
+     - ``bist_start`` clears at the first ``ring_clk`` edge in reset, less than about 3 ns before the done edge or after
+       it. The March ends without done, or done rises with its results and falls within five ``clk`` edges of
+       ``bist_start`` clearing, while the node is still in reset.
+     - 0x00 and 0x00
+   * - ring reset at the done edge
+     - as the row above
      - 0x00 and 0x00
    * - ring reset while done is high and ``STATUS.bist_done`` still reads 0
      - done falls within five ``clk`` edges of ``bist_start`` falling
