@@ -1054,6 +1054,9 @@ On the RTL of commit 59a08cc the target passed::
 
     check-handoff-sequence: PASS 1325 packets, step 0 and 7 runs, as the 11 lines of the list give them
 
+On RTL 1.1 at commit b83cfb0 it passed again with the same line, built in 1,215 s on four threads. The last
+responses of steps 1 to 4 came at the same ring edges, 1, 1,099, 1,117 and 1,129, in all seven runs.
+
 The same target on the log of ``check-march``, run on a stand-in, the stitched netlist of the scan stage made from the
 same RTL, passed with the same line. Its 1,325 packets matched those of the RTL run byte for byte, the third byte of the
 reads aside, and at the same ring edges and core cycles. ``check-march`` itself gave 5,206 cycles there, built in 610 s
