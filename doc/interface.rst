@@ -501,6 +501,10 @@ BIST sequence
 #. Read ``FAIL_SLOT_LOW``, ``FAIL_SLOT_HIGH`` and ``FAIL_TAG``. A set bit marks a failing macro.
 #. Write ``CONTROL`` with ``bist_start`` clear. ``bist_done`` then falls, and bits 1 and 2 keep the copy.
 
+A core reset after step 2 makes the controller answer the request again with an aborted done, whose copy replaces the
+run's results. A master that can meet a core reset during step 3 reads ``STATUS`` again after it and keeps the fail
+registers only if that read still gives done without aborted. The bench's sequence does not make that read yet.
+
 The run takes about 5,200 core cycles and at most 8,000 from the write of step 1 to the read of step 3. The controller runs
 March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) on all 18 macros at once, first with the solid background
 (all zeros) and then with the checkerboard (alternate bits 01 in even words and 10 in odd words).
