@@ -3,7 +3,9 @@ Design review of libreville-uoc
 
 We worked concrete cases through the plan against its requirements and recomputed its budgets, and each fault below was shown
 on a case, with its fix now in the plan. DR-12 to DR-14 were found later by reading the plan and went through the same steps. DR-15 to DR-30 come from
-working cases through the new hit read and accept of the plan alone, without the RTL, at depths 8 and 16.
+working cases through the new hit read and accept of the plan alone, without the RTL, at depths 8 and 16. DR-31 and DR-32
+are the two faults of release 1.0 that release 1.1 mends, and DR-33 to DR-36 come from working the resets of the ends of
+a March, and the windows at the ports, through the plan's change alone, again without the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,54 @@ working cases through the new hit read and accept of the plan alone, without the
      - minor
      - None. The target is set with rename ready. The plan now says so.
      - not measured
+   * - DR-31
+     - ``rst_n`` falls between two edges while the instruction cache offers a window. ``fetch_ready`` came from a flop with a
+       synchronous reset and still read 1 at the first edge, where the core was already in reset, so the window counted as
+       taken and the block dropped it (release 1.0).
+     - serious
+     - ``fetch_ready`` is gated with the synchronizer's ``reset`` and reads 0 from the moment the pin falls, as
+       ``uop_valid`` did. ``ring_out_valid`` is gated with ``ring_reset`` the same way.
+     - ``test=core_reset`` (a window offered at the first edge after the fall at several offsets, and the core-reset rule at
+       every edge with ``rst_n`` low), with a fault entry that puts the 1.0 port back
+   * - DR-32
+     - A ring reset during a March clears ``CONTROL.bist_start``. The March ends with a done of one core cycle, which the
+       node catches about one time in five, so ``STATUS`` and the fail registers read a result with no request made since
+       the reset (release 1.0).
+     - serious
+     - The controller raises done only under its request, and the node copies only while ``CONTROL.bist_start`` reads 1
+       (plan, Result copy).
+     - ``test=ring_reset`` (a ring reset swept over the end of a March, each followed by reads of ``STATUS`` and the fail
+       registers), with a fault entry that puts both 1.0 conditions back
+   * - DR-33
+     - The gated outputs of DR-31 fall with the reset pin, not at a clock edge. A neighbour that samples ``fetch_ready`` or
+       ``uop_valid`` near the edge where ``rst_n`` falls can go metastable, or take a part of ``uop_valid`` that is not a
+       prefix. ``ring_out_valid`` has the same window at the next node.
+     - moderate
+     - None in the design. The west and east neighbours share the core reset and the ring nodes share the ring reset, so each
+       receiver is itself in reset at that edge. The interface and hand-off notes say so.
+     - not tested, since only a gate-level simulation with delays shows the window
+   * - DR-34
+     - A core reset after ``STATUS.bist_done`` has read 1 makes the controller answer the request again with an aborted
+       done. Its copy replaces the run's results, so fail registers read after the first ``STATUS`` read can be the aborted
+       answer's zeros. A ring reset between the reads returns them to 0 in the same way.
+     - moderate
+     - The interface note tells the master to read ``STATUS`` again after the fail registers. The BIST sequence that the
+       bench and the hand-off note follow does not make that read yet. Open.
+     - not tested
+   * - DR-35
+     - A core reset between the node's first sample of done and its copy clears the results before the copy, so the copy
+       takes cleared results.
+     - serious if shown as a result
+     - None needed. ``STATUS.bist_done`` reads 1 only after three confirmation edges, and the core reset pulls done low
+       first, so that copy never reads as a finished run. The plan now describes the confirmation.
+     - ``test=core_reset``, a core reset during BIST, and DR-5's fault entry
+   * - DR-36
+     - The plan left out where ``STATUS.bist_done`` comes from, gave the cache-enable delay as four edges where a metastable
+       first flop makes it five, gave 5.33 ns for done's fall without its own crossing back, and did not say how the new
+       reset paths are timed in shift, where the constraints hold both resets high.
+     - minor
+     - The plan's Outputs in reset, Result copy and BIST and cache enable sections now give each.
+     - none
 
 The bench runs are named by their plusarg, and ``make model`` runs the two Murphi models outside CI. ``test=mixed_code``,
 ``test=bist`` and ``test=flush`` cover rules of the plan that no finding changed.

@@ -811,7 +811,9 @@ Resets
 Each reset pin enters a ``uoc_reset_synchronizer``, whose two flops clear asynchronously. Every other flop of the domain
 takes the reset at its next clock edge, so each clock must run while its reset is low. The synchronizer's output also
 gates ``fetch_ready`` and ``uop_valid`` in the core and ``ring_out_valid`` in the ring, so these three are low from the
-moment their pin falls. The ring node leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises and serves a
+moment their pin falls, at any time within a cycle. The integrator gives the instruction cache and rename the same
+``rst_n`` as the block, and every ring node the same ``ring_rst_n``, so that no receiver out of reset samples them as they
+fall (design review, DR-33). The ring node leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises and serves a
 packet whose first byte it samples at the third edge or later. The core leaves reset at the second ``clk`` edge after
 ``rst_n`` rises.
 

@@ -542,6 +542,10 @@ and at every edge while the pin is low.
      - low until the node forwards the first byte of a packet whose first byte it samples at the third ``ring_clk``
        edge or later
 
+Since they follow the pin, these outputs fall at any time within a cycle, not at a clock edge. The instruction cache and
+rename take the same ``rst_n``, and every node of the ring the same ``ring_rst_n``, so a receiver that samples one of them
+while it falls is itself in reset at that edge and discards what it samples.
+
 Core reset
 ~~~~~~~~~~
 
