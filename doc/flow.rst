@@ -370,6 +370,80 @@ Fill and outputs
   the kit's three GDS libraries. The fakeram macros have no layout in the kit and stay empty cells. Any other empty cell
   stops the stream.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the RTL in three places (plan, Outputs in reset and Result copy), and we make the change on the
+database of R7 rather than by a new implementation. ``make release-1.0`` rebuilds R7 from commit 8f13b75 in a worktree of
+its own, and ``make eco-final`` runs the stages below in ``build/eco``. ``make signoff`` runs both before the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - stage
+     - script
+     - does
+   * - cones
+     - ``eco_cones.py``
+     - compares the netlist of the new RTL with R7's synthesized netlist at every flop input, output port and macro input,
+       and writes the new netlist's fan-in cones of the endpoints that differ
+   * - hold on R7
+     - ``eco_hold.tcl``
+     - one session a mode on R7's final database and SPEF, lists the endpoints under 6 ps of hold at FF with their setup
+       slack at SS
+   * - patch and route
+     - ``functional_eco.tcl``
+     - copies the cones, sweeps the dead gates, adds delay cells, places the new cells with every other cell locked and
+       routes the nets whose pins changed or moved
+   * - second round
+     - ``eco_extract.tcl``, ``eco_hold.tcl``, ``functional_eco.tcl``
+     - extracts the patched database, lists what is still under 6 ps, and mends it in the same way
+   * - final and stream
+     - ``final.tcl``, ``stream.py``
+     - as in the main flow, on the ECO's folder
+
+Changed endpoints
+~~~~~~~~~~~~~~~~~
+
+Both netlists are cut at the same boundary, the flop outputs, input ports and macro outputs, with flops matched by name.
+Two flops of 1.1 feed a port through a new gate, so they took the name of the wire behind it, and the make target maps
+them back to R7's names. Eleven flops whose output wire has no public name keep the number that Yosys gave them, and are
+paired in order. ``eco_cones.py`` first simulates both netlists on 512 random patterns at the boundary. A difference there
+settles an endpoint. Every endpoint that the patterns leave equal then goes to z3 as a miter of its two cones, since a
+condition such as the end of the drain needs several inputs at once and random patterns can miss it.
+
+On the 1.1 RTL the patterns found 21 changed endpoints and z3 21 more, 42 in all, of 9,278. They are the copies of the
+ring node (``aborted_copy``, ``fail_copy[17:0]``), the controller's results (``bist_aborted``, ``bist_fail[17:0]``,
+``bist_done``), one state bit, and the ports ``fetch_ready`` and ``ring_out_valid``. Their cones hold 207 cells of the new
+netlist. The solver's part takes about two minutes.
+
+Patch
+~~~~~
+
+- A boundary signal is the net on the flop's pin, the net after an input port's buffer, or the net on the macro's pin,
+  in R7's database. Each cone cell becomes a cell named ``eco_`` and its netlist name.
+- A flop's data pin moves to the new cone. An output port keeps its port buffer, whose input moves to the new cone, so
+  the port's pin and wire stay as they are.
+- The sweep starts at the nets that the hookups left and removes each gate that then drives nothing, and the gates in
+  front of it. Flops, macros, ties and clock cells are never removed.
+- A new cell starts at the centre of the placed cells on its nets, in four passes. One that lands inside a macro moves
+  2 um outside its nearest edge, since the legalizer searches only a few rows. Fill and decap within 6 um and three rows
+  make room, every other cell is locked, and ``detailed_placement`` legalizes the new cells alone. Fill goes back into the
+  gaps under the prefix ``eco_FILLER_``.
+- Each net whose pins changed or whose cells moved loses its wires, and the incremental global and detailed routes route
+  those nets. If the detailed route stops with DRT-1231 on a net that was not touched, that net loses its wires too and
+  the route runs again, up to three times.
+
+Hold inside the block
+~~~~~~~~~~~~~~~~~~~~~
+
+Paths from input ports and to output ports keep the budgets of the constraints. Every other path needs +6 ps of hold at FF
+in every mode, so that a flat check of the chip, which reads hold inside a block a few picoseconds worse, still passes.
+Each listed endpoint gets one BUFx2 (RVT) in front of its pin for each started 13 ps (its delay at FF) that it lacks, with
+a 2 ps guard, where its setup slack at SS keeps 8 ps after 30 ps a cell (38 ps at a macro pin, which needs 30 ps). The
+buffer starts at the pin and is legalized with the patch.
+
 Layout pictures
 ---------------
 
