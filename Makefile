@@ -68,7 +68,8 @@ signoff:
 	$(MAKE) views
 	status=0
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?
-	$(MAKE) checks
+	$(MAKE) checks || status=1
+	$(MAKE) check-hold-margin || status=1
 	exit $$status
 
 # CI

@@ -93,3 +93,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py
 	@tail -n 1 $(ECO_BUILD)/stream.log
 
 eco-final: $(ECO_BUILD)/final.gds
+
+# HOLD MARGIN
+# Every path inside the block needs 6 ps of hold at FF in every mode on the final database. The
+# check fails on any endpoint that the hold report lists.
+.PHONY: check-hold-margin
+check-hold-margin: $(ECO_BUILD)/final.odb | $(ECO_BUILD)/lib
+	@missed=0
+	for mode in $(ECO_MODES); do
+		log=$(ECO_BUILD)/hold_final_$$mode.log
+		$(ECO_SESSION) ECO_DATABASE=$(ECO_BUILD)/final.odb ECO_SPEF=$(ECO_BUILD)/final.spef ECO_MODE=$$mode \
+			ECO_LIST=$(ECO_BUILD)/hold_final_$$mode.txt $(ECO_OPENROAD) flow/eco_hold.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }
+		grep "^eco hold" $$log || { echo "check-hold-margin: FAIL no report line in $$log"; exit 1; }
+		count=$$(wc -l < $(ECO_BUILD)/hold_final_$$mode.txt)
+		missed=$$((missed + count))
+	done
+	if [ $$missed -eq 0 ]; then echo "check-hold-margin: PASS no endpoint under 6 ps at FF in any mode"; else echo "check-hold-margin: FAIL $$missed endpoints under 6 ps"; exit 1; fi

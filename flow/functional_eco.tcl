@@ -103,8 +103,45 @@ if {$::env(ECO_PATCH) ne ""} {
         if {[string match constant:* $label]} {
             error "eco: constant $label in the patch needs a tie cell"
         }
-        return [boundary_net $label]
+        return [isolated_net $label]
     }
+
+    # ISOLATION
+    # Each boundary signal reaches the patch through a buffer beside its driver, so that the new cones
+    # add one pin and no long wire to the nets of R7. A first run without them left setup at -22.1 ps
+    # on lookup_valid, whose net took a patch gate placed 20 um away.
+    set isolated [dict create]
+    proc isolated_net {label} {
+        global isolated block prefix isolation_cells
+        if {[dict exists $isolated $label]} {
+            return [dict get $isolated $label]
+        }
+        set net [boundary_net $label]
+        set index [dict size $isolated]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${prefix}_isolate_$index]
+        set output [odb::dbNet_create $block ${prefix}_isolate_net_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set driver NULL
+        foreach terminal [$net getITerms] {
+            if {[$terminal isOutputSignal]} {
+                set driver $terminal
+            }
+        }
+        if {$driver eq "NULL"} {
+            set driver [lindex [$net getITerms] 0]
+        }
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            lassign [[$driver getInst] getLocation] x y
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend isolation_cells $buffer
+        dict set isolated $label $output
+        return $output
+    }
+    set isolation_cells {}
     foreach cell [dict get $patch cells] {
         set master [[ord::get_db] findMaster [dict get $cell master]]
         set name ${prefix}_[string trim [string map {/ _ . _ [ _ ] _ $ _ \\ _} [dict get $cell name]] _]
@@ -196,7 +233,7 @@ if {$::env(ECO_PATCH) ne ""} {
             odb::dbNet_destroy $net
         }
     }
-    puts "eco patch: [llength $added] cells added, [llength $removed] removed, $reconnected pins reconnected"
+    puts "eco patch: [llength $added] cells added, [llength $isolation_cells] isolation buffers, [llength $removed] removed, $reconnected pins reconnected"
 }
 
 # HOLD DELAYS
