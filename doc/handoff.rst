@@ -5,8 +5,13 @@ The block is one hardened level of 300.672 x 153.36 um in ASAP7. Its signal pins
 M5 at the north and south edges, its supply pins are the M9 straps of its grid, and every third M7 track across it is kept
 free for the core's buses. It has two clocks, ``clk`` at 1066.67 ps and ``ring_clk`` at 5000 ps.
 
-The chip reads the block through the views below, which ``make views`` writes to ``build/views``. The ring registers
-and the BIST sequence over the ring follow them.
+The chip reads the block through the views below, which ``make views`` writes to ``build/views`` from layout R8 of
+release 1.1. The ring registers and the BIST sequence over the ring follow them.
+
+R8 is layout R7 with the ECO of release 1.1, and keeps R7's pins, outline, placement and clock tree. The port timing and
+the ranges of clock insertion below are R8's (run S14). Figures that name S11 or S12 are R7's and stand for R8 where the
+ECO left them, such as the pins, the tracks, the clock means and the grid. The ECO changed only the two ports that it
+gates and the hold of the macro pins that it buffered.
 
 Views
 -----
@@ -1148,52 +1153,54 @@ above the 5 fF that the SDC puts on each output.
      - clock to output FF
    * - ``control``
      - ``clk``
-     - -240.0 ps (rst_n)
+     - -238.3 ps (rst_n)
      - none
      - none
      - none
    * - ``fetch``
      - ``clk``
-     - 135.4 ps (fetch_valid)
-     - 127.4 ps (fetch_va[31])
-     - 504.4 ps (fetch_ready)
-     - 295.0 ps (fetch_ready)
+     - 134.0 ps (fetch_valid)
+     - 128.6 ps (fetch_va[31])
+     - 769.3 ps (fetch_ready)
+     - 442.6 ps (fetch_ready)
    * - ``redirect``
      - ``clk``
-     - 100.9 ps (redirect_valid)
-     - 123.1 ps (redirect_asid[12])
+     - 99.4 ps (redirect_valid)
+     - 124.3 ps (redirect_asid[12])
      - none
      - none
    * - ``ring``
      - ``ring_clk``
      - 225.8 ps (ring_in_valid)
      - 12.4 ps (ring_in_valid)
-     - 191.1 ps (ring_out[5])
-     - 100.4 ps (ring_out[5])
+     - 293.6 ps (ring_out_valid)
+     - 151.1 ps (ring_out_valid)
    * - ``scan``
      - ``clk``
-     - -78.7 ps (scan_in[0])
-     - 118.5 ps (scan_in[6])
-     - 554.2 ps (scan_out[0])
-     - 328.7 ps (scan_out[0])
+     - -80.0 ps (scan_in[0])
+     - 119.6 ps (scan_in[6])
+     - 555.6 ps (scan_out[0])
+     - 329.8 ps (scan_out[0])
    * - ``scan``
      - ``ring_clk``
-     - -12.1 ps (scan_in[3])
-     - 28.3 ps (scan_in[4])
+     - -11.9 ps (scan_in[3])
+     - 28.2 ps (scan_in[4])
      - none
      - none
    * - ``uop``
      - ``clk``
-     - 224.7 ps (uop_ready)
-     - 90.5 ps (uop_ready)
-     - 693.2 ps (uop_valid[2])
-     - 426.8 ps (uop_valid[2])
+     - 223.2 ps (uop_ready)
+     - 91.7 ps (uop_ready)
+     - 704.2 ps (uop_valid[2])
+     - 433.3 ps (uop_valid[2])
 
 - Setup and hold here count from the block's clock pin, so they include the insertion delay below. A negative setup
   means that the data may arrive after the edge at the pin.
 - The group ``control`` is ``rst_n``, bounded to one period with no hold check. The models hold functional timing only,
   with ``scan_en`` and ``test_mode`` at 0, so the scan rows give the paths of the chain ends in functional mode.
-- ``uop_valid[2]`` is the slowest output at both corners. Its path from ``u_core_reset.second_stage`` was the worst
+- ``fetch_ready`` is the slowest output at both corners in R8, where its path runs from ``u_core_reset.second_stage``
+  through the reset tree and the new gate of release 1.1 (504.4 and 295.0 ps in R7). ``ring_out_valid`` moved from 100.4
+  to 151.1 ps at FF in the same way. ``uop_valid[2]`` is the slowest of the east outputs. Its path from ``u_core_reset.second_stage`` was the worst
   output setup path of S11, +109.3 ps at SS against the east budget.
 
 Clock insertion
@@ -1215,14 +1222,14 @@ driving cell accounts for the mean of ``ring_clk`` lying above its range.
      - range at FF
    * - ``clk``
      - 296.3 ps
-     - 220.9 to 329.8 ps
+     - 222.4 to 331.4 ps
      - 175.2 ps
-     - 131.5 to 216.9 ps
+     - 132.9 to 218.3 ps
    * - ``ring_clk``
      - 75.8 ps
-     - 58.3 to 66.9 ps
+     - 58.4 to 67.3 ps
      - 42.8 ps
-     - 32.0 to 39.0 ps
+     - 32.0 to 39.2 ps
 
 At the port registers alone the spread of ``clk`` is 21.1 ps at SS against the limit of 53.3 ps (S11, ``clocks``
 check).
