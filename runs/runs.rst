@@ -319,6 +319,46 @@ area without macros.
      - 0 in judged rules
      - 8,943
      - S12, the release run of layout R7
+   * - S13
+     - 59a08cc
+     - R7 rebuilt from 8f13b75 in a worktree, release run
+     - +9.5
+     - 0
+     - +2.3
+     - 0
+     - 0 in judged rules
+     - 8,943
+     - S13, layout R7 rebuilt from its release commit
+   * - E2
+     - b83cfb0
+     - first ECO of 1.1 on R7, cones wired straight to R7's flops
+     - -22.1
+     - -59.9
+     - +2.0
+     - 0
+     - not run
+     - not recorded
+     - R8, section Cause and fix
+   * - R8
+     - b83cfb0
+     - ECO of 1.1 on R7 with isolation buffers, two hold rounds
+     - +9.5
+     - 0
+     - +2.1
+     - 0
+     - see S14
+     - FILLAREA
+     - R8, the functional ECO of release 1.1
+   * - S14
+     - b83cfb0
+     - whole sign-off of R8 from a clean clone, three modes
+     - FILLS
+     - FILLT
+     - FILLH
+     - 0
+     - FILLD
+     - FILLAREA
+     - S14, the sign-off run of layout R8
 
 Hand-off views of earlier layouts
 ---------------------------------

@@ -1,0 +1,89 @@
+S14: whole sign-off of layout R8
+================================
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` ran on the clean clone ``/work/clean9`` with an empty HOME, at commit
+1760baa. Its build folder held R7 from run S13 (``make release-1.0`` found it up to date) and nothing of the ECO. It
+synthesized the 1.1 RTL, ran the ECO of record R8 with both hold rounds, the final stage, the stream and the views, and
+then the sign-off command on every mode, followed by the own checks and ``check-hold-margin``.
+
+A first attempt of this run at d311405 used the ECO without isolation buffers, whose final setup at SS was -22.1 ps
+(record R8), and a configuration without the frozen exceptions. It was stopped in the sign-off step.
+
+Report lines::
+
+    PASS  frozen       7 of 7 items passed, 226 s
+    PASS  slack        60 of 60 items passed, 250 s
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  faults       8 of 8 items passed, 716 s
+    figures: ... synth_cells=70549 die_area_um2=46111 core_area_um2=44168 cell_area_um2=8960.1 wire_length_um=6.511e+05
+             power_mw=110.84 period_ns=1.0667 setup_slack_ns=0.009519 hold_slack_ns=0.00193 timed_endpoints=49162 ...
+    SIGNOFF PASS uoc: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S12 (R7)
+     - S14 (R8)
+   * - setup at SS, func and bist
+     - +9.5 ps
+     - +9.5 ps
+   * - setup in shift at SS
+     - +4.43 ns
+     - +4.43 ns
+   * - hold at FF, all paths
+     - +2.3 ps
+     - +1.9 ps, a west port path
+   * - hold at FF inside the block
+     - +2.53 ps
+     - at least 6 ps (``check-hold-margin``)
+   * - frozen: cells added, removed, resized, moved
+     - none
+     - 318, 113, 0, 0
+   * - frozen: nets rerouted
+     - none
+     - 602
+   * - ``synth_cells`` of the synthesized netlist
+     - 70,383
+     - 70,549
+   * - cell area
+     - 8,943.3 um2
+     - 8,960.1 um2
+   * - wire length, vias
+     - 648,290 um
+     - 651,105 um, 910,067
+   * - worst slew at FF
+     - 0.2963 ns
+     - 0.2963 ns
+   * - static drop, VDD and VSS
+     - 1.35%, 1.34%
+     - 1.35%, 1.34%
+   * - power at TT
+     - 110.83 mW
+     - 110.84 mW
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20 (one proved equivalent)
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100% of 1,516, 100% of 685
+   * - router violations, DRC markers in the judged rules
+     - 0, 0
+     - 0, 0
+
+The frozen figures count the 207 cone cells, the 97 isolation buffers, the 14 hold delay cells and the removed gates.
+Fill and decap cells that the ECO removed and placed again are not counted.
+
+What failed or went unchecked
+-----------------------------
+
+- Control mutant 106, ``!ring_reset`` stuck at 1 in the gate of ``ring_out_valid``, survives. The bench of this run
+  checks ``ring_out_valid`` only from the first ``ring_clk`` edge in reset, where the flop has cleared, so the gate is
+  not seen. A rule at every edge with ``ring_rst_n`` low is the test that it needs. Mutant 110 survives as in S12.
+- The bench of this run has no case of a window offered at the first edge after ``rst_n`` falls, and no ring reset swept
+  over the end of a March, and the sign-off configuration has no fault entry for DR-31 or DR-32.
+- The hold at FF of all paths fell from +2.3 to +1.9 ps on the west port path into ``u_aligner.window_va[31]``, which
+  keeps its budget and was not mended.
