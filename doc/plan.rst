@@ -1014,8 +1014,10 @@ The hold buffers at the macro inputs, about 3,400, come on top. The sum stays fa
 
 The table above is the estimate we made before any RTL existed. The first synthesis of the RTL gave 72,903 cells at a queue
 depth of 12 (run P1), and 70,394 at the depth of 8 that the accepted range allows nearest the estimate (commit 88be674,
-record D2). The planned count is now 70,394. Layout R6 synthesized 70,401 from the same RTL with two more assertions. We did not find one part that accounts for the difference, since flat synthesis
-keeps no unit names on its gates. The flop count came in close to its own estimate (7,364 against about 6,880, run P6), so the
+record D2). The planned count is now 70,394. These are Yosys's ``stat`` counts, which include the 18 SRAM macros. We
+count a layout by the sign-off command's ``synth_cells`` instead, the standard cells of the synthesized netlist without the
+macros. It is 70,383 for R7 (Yosys 70,401, S12) and 70,549 for R8, whose netlist is the synthesis of the 1.1 RTL that the
+ECO was proved against (S14). The 166 more cells are the new cones, since the ECO's copy of them comes from that netlist. The flop count came in close to its own estimate (7,364 against about 6,880, run P6), so the
 excess is in the combinational logic of decode, alignment and the crossbars. We neither pad the design nor cut its function to
 meet the estimate. The sum stays inside the ceiling of 104,000.
 
@@ -1111,8 +1113,8 @@ bench check at commit 8b2c761 and bench B2 the checks of lock, design, bench, co
      - run
    * - cells after synthesis
      - 70,394 (planned, from the first synthesis at depth 8)
-     - 70,394 at QUEUE_DEPTH 8 (72,903 at 12), 70,401 in R6
-     - D2, P1, R6
+     - 70,394 at QUEUE_DEPTH 8 (72,903 at 12), in Yosys with the macros. ``synth_cells`` 70,383 in R7, 70,549 in R8
+     - D2, P1, S12, S14
    * - flops after placement
      - at most 7,600
      - 7,364 at QUEUE_DEPTH 12

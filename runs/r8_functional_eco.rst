@@ -43,27 +43,27 @@ Before and after
    * - setup WNS at SS
      - +9.5 ps
      - -22.1 ps (TNS -59.9 ps)
-     - FILL
+     - +9.5 ps
    * - hold WNS at FF, all paths
      - +2.3 ps
      - +2.0 ps
-     - FILL
+     - +2.1 ps in the flow, +1.9 ps in S14, both on a west port path
    * - endpoints inside the block under 6 ps of hold at FF
      - 12
      - 2 after its own first round
-     - FILL
+     - 0 (``check-hold-margin``)
    * - cells added, removed, resized, moved (sign-off's frozen figures)
      - none
      - 219, 113, 0, 0
-     - FILL
+     - 318, 113, 0, 0
    * - nets rerouted (sign-off's figure)
      - none
      - 508
-     - FILL
+     - 602
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
-     - FILL
+     - 0, 0
 
 Each incremental detailed route took about 14 minutes at twelve threads, with a peak of 33 GB. The router did not stop
 with DRT-1231 in either round.

@@ -347,17 +347,17 @@ area without macros.
      - +2.1
      - 0
      - see S14
-     - FILLAREA
+     - 8,960
      - R8, the functional ECO of release 1.1
    * - S14
      - b83cfb0
      - whole sign-off of R8 from a clean clone, three modes
-     - FILLS
-     - FILLT
-     - FILLH
+     - +9.5
      - 0
-     - FILLD
-     - FILLAREA
+     - +1.9
+     - 0
+     - 0 in judged rules
+     - 8,960
      - S14, the sign-off run of layout R8
 
 Hand-off views of earlier layouts
