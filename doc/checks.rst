@@ -23,11 +23,15 @@ The checks read the files that the flow leaves at its end, and each verdict line
      - default
      - stand-in, named on the command line
    * - database and parasitics
-     - ``build/flow/final.odb`` with ``build/flow/final.spef``
+     - ``build/eco/final.odb`` with ``build/eco/final.spef``, layout R8 (``LAYOUT`` names another folder)
      - ``build/flow/place.odb`` with ``CHECKS_SPEF`` empty, for placement estimates
    * - netlist
-     - ``build/flow/final.v``
+     - ``build/eco/final.v``
      - ``build/flow/scan.v``, the stitched netlist of the scan stage
+
+``make check-hold-margin`` runs after ``make checks`` in ``make signoff``. It times the final database on its SPEF at FF
+in each mode, one session a mode, with paths from input ports and to output ports left out, and fails on any endpoint with
+under 6 ps of hold. On R7's final database it failed with 24 endpoints over the three modes (12 pins, worst +2.53 ps).
 
 A missing default file fails the check. A stand-in is used only when named. The depth check reads the RTL and the bench
 instead, and builds what it runs under ``build/checks/depths/`` (``CHECKS_DEPTHS_BUILD`` names another folder).
