@@ -51,7 +51,7 @@ Before and after
    * - endpoints inside the block under 6 ps of hold at FF
      - 12
      - 2 after its own first round
-     - 0 (``check-hold-margin``)
+     - 0, worst +6.14 ps in each mode (``check-hold-margin``)
    * - cells added, removed, resized, moved (sign-off's frozen figures)
      - none
      - 219, 113, 0, 0

@@ -39,7 +39,7 @@ Results
      - +1.9 ps, a west port path
    * - hold at FF inside the block
      - +2.53 ps
-     - at least 6 ps (``check-hold-margin``)
+     - +6.14 ps in each mode (``check-hold-margin``)
    * - frozen: cells added, removed, resized, moved
      - none
      - 318, 113, 0, 0
