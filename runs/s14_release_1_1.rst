@@ -77,6 +77,23 @@ Results
 The frozen figures count the 207 cone cells, the 97 isolation buffers, the 14 hold delay cells and the removed gates.
 Fill and decap cells that the ECO removed and placed again are not counted.
 
+Own checks in the same make::
+
+    check-sram-pins: PASS into 59.1 ps ..., out of 59.1 ps ..., 0 of 3248 pins under 30 ps, 32 untimed
+    check-slvt: PASS SLVT 6.5% of cells (4627 of 71346, ...) against at most 32%
+    check-scan-chains: PASS 8 chains, 7116 scan flops, longest 890 of at most 1000
+    check-scan-shift: PASS 8 of 8 chains in 1146 shift cycles (build/eco/final.v, 85 s)
+    check-reset-state: PASS no control output unknown in 364 core and 76 ring samples after reset
+    check-march: PASS BENCH PASS, 5206 cycles of at most 8000 (build/eco/final.v, 1666 s)
+    check-depths: PASS 4 of 4 depths at 6.00 ops a cycle or more, every run BENCH PASS
+    check-handoff-sequence: PASS 1325 packets, step 0 and 7 runs, as the 11 lines of the list give them
+    check-views-timing: PASS 18 of 18 figures within 1 ps of sign-off, constraints as read equal to sign-off's in 9 of 9
+    checks: 0 of 9 missed
+    check-hold-margin: PASS no endpoint under 6 ps at FF in any mode
+
+``check-march`` took 1,666 s here against 153 s in S12, since its netlist build ran beside other simulations.
+``check-hold-margin`` also ran once by hand on the same build before the make reached it, with the same result.
+
 What failed or went unchecked
 -----------------------------
 
