@@ -18,6 +18,7 @@ module uoc_tb;
   // LIMITS
   localparam int HIT_LATENCY_LIMIT = 6;
   localparam int BIST_TIMEOUT      = 20000;
+  localparam real RING_PERIOD_NS   = 5.0;
 
   // CODE REGIONS
   localparam address_t WORKLOAD_BASE   = 39'h00_0010_0000;
@@ -219,7 +220,10 @@ module uoc_tb;
   bit [38:1]    held_pc = '0;
   bit           redirect_before = '0;
   bit           stream_started = '0;
+  real          clk_edge_ns = 0.0;
+  real          clk_step_ns = 0.0;
   int           core_low_edges = '0;
+  bit           reset_first_window = '0;
   int           core_high_edges = '0;
   int           hits = '0;
   int           misses = '0;
@@ -244,7 +248,7 @@ module uoc_tb;
     ring_clk = 1'b0;
     #1.3;
     forever begin
-      #2.5;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -331,6 +335,13 @@ module uoc_tb;
     end
   endtask
 
+  function automatic string core_edge_name();
+    if (rst_n) begin
+      return $sformatf("clk edge %0d after rst_n rose", core_high_edges);
+    end
+    return $sformatf("clk edge %0d with rst_n low", core_low_edges);
+  endfunction
+
   // Everything is sampled at the rising edge and driven a fifth of a period later, so the design sees
   // stable inputs at each edge whatever the depth of its clock tree.
   always begin
@@ -348,6 +359,8 @@ module uoc_tb;
 
     @(posedge clk);
     cycle++;
+    clk_step_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
     sampled_redirect = redirect_valid === 1'b1;
     sampled_target = {redirect_pc, 1'b0};
     sampled_priv = redirect_priv;
@@ -371,13 +384,20 @@ module uoc_tb;
     end
     reset_window = !rst_n || core_high_edges <= 2;
     if (reset_window) begin
-      if (rst_n || core_low_edges >= 2) begin
-        if (fetch_ready !== 1'b0) begin
-          fail("fetch_ready is high in core reset");
-        end
-        if (uop_valid !== 6'd0) begin
-          fail("uop_valid is high in core reset");
-        end
+      if (core_low_edges == 1) begin
+        reset_first_window = fetch_valid === 1'b1;
+      end
+
+      // The instruction cache counts a window as sent wherever fetch_valid and fetch_ready are both high, and the
+      // block in reset drops it, so that window is lost.
+      if (sampled_window) begin
+        fail($sformatf("window at %h taken at %s, where the block drops it", {fetch_va, 5'd0}, core_edge_name()));
+      end
+      if (fetch_ready !== 1'b0) begin
+        fail($sformatf("fetch_ready is high at %s", core_edge_name()));
+      end
+      if (uop_valid !== 6'd0) begin
+        fail($sformatf("uop_valid is high at %s", core_edge_name()));
       end
       stream_open = 1'b0;
       held = 1'b0;
@@ -591,6 +611,7 @@ module uoc_tb;
   int        ring_low_edges = 0;
   int        ring_high_edges = 0;
   bit        ring_in_before = 1'b0;
+  real       ring_edge_ns = 0.0;
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -600,10 +621,12 @@ module uoc_tb;
       ring_low_edges = 0;
       ring_high_edges++;
     end
-    // The node's flops take the reset at the first edge, so nothing is judged at that edge.
+    ring_edge_ns = $realtime;
     if (!ring_rst_n || ring_high_edges <= 3) begin
-      if ((ring_rst_n || ring_low_edges >= 2) && ring_out_valid !== 1'b0) begin
-        fail("ring_out_valid is high in ring reset");
+      if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is high at %s", ring_rst_n ?
+                       $sformatf("ring_clk edge %0d after ring_rst_n rose", ring_high_edges) :
+                       $sformatf("ring_clk edge %0d with ring_rst_n low", ring_low_edges)));
       end
       ring_bytes.delete();
     end else begin
@@ -1253,6 +1276,153 @@ module uoc_tb;
     repeat (2) @(posedge ring_clk);
   endtask
 
+  // END OF A MARCH
+  // A March requested while rename holds up a hit starts only once that hit has loaded its line, so it starts at a
+  // core edge that the bench picks by releasing rename. Its end then moves against ring_clk in fractions of a ring
+  // cycle from one pass to the next, which a March requested by a ring write alone cannot do.
+  localparam real RING_RESET_NS = 11.3;     // over two ring_clk edges
+  localparam real READS_AFTER_NS = 300.0;   // after the calibrated done read, well past the end of the March
+
+  real march_done_ns = 0.0;                 // release to the first STATUS read with done, in the calibration
+  int  march_passes = 0;
+
+  function automatic real ring_phase(real at_ns);
+    real since;
+    since = at_ns - ring_edge_ns;
+    return since - RING_PERIOD_NS * $floor(since / RING_PERIOD_NS);
+  endfunction
+
+  // Phases of the release against ring_clk, spread so that any run of passes covers the ring cycle
+  function automatic real march_phase(int pass);
+    real turn;
+    turn = 0.618034 * real'(pass + 1);
+    return 4.9 * (turn - $floor(turn));
+  endfunction
+
+  task automatic wait_until(real at_ns);
+    if ($realtime < at_ns) begin
+      #(at_ns - $realtime);
+    end
+  endtask
+
+  // Warms 16 lines, stalls their replay, requests BIST and lets rename go at the first core edge that comes
+  // phase_ns to phase_ns + 0.1 ns after a ring_clk edge, which is returned. Slot macro 5 reads bit 7 as 1 from 200
+  // cycles after the release, when the March owns the macros and no hit can read it, to the end of the pass.
+  task automatic march_start(real phase_ns, output real release_ns);
+    int unsigned release_cycle;
+    int          waited;
+    int          expected;
+    uoc_fault_pkg::fault_instance = "";
+    quiet_branch_unit();
+    stop_fetch(STRAIGHT_BASE + 39'h1e0);
+    warm(STRAIGHT_BASE, 128, 1'b1);
+    wait_quiet(10);
+    ready_random(100);
+    redirect(STRAIGHT_BASE);
+    step(8);
+    ready_low = 1'b1;
+    ring_write(REGISTER_CONTROL, 8'h03);
+    step(20);
+    waited = 0;
+    while (ring_phase(clk_edge_ns + clk_step_ns) < phase_ns || ring_phase(clk_edge_ns + clk_step_ns) >= phase_ns + 0.1)
+    begin
+      step();
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("no core edge came %0.2f ns after a ring_clk edge", phase_ns));
+      end
+    end
+    release_ns = clk_edge_ns + clk_step_ns;
+    release_cycle = cycle + 1;
+    ready_random(100);
+    expected = count_ops(STRAIGHT_BASE, STRAIGHT_BASE + 39'h200);
+    wait_ops(expected, 2000, "stream held up by the BIST request");
+    wait_quiet(10);
+    if (stream_ops != expected) begin
+      fail($sformatf("%0d ops delivered for %0d in the stream held up by the BIST request", stream_ops, expected));
+    end
+    if (cycle > release_cycle + 600) begin
+      fail("the stream held up by the BIST request left no time to fault the macro before the March reads it");
+    end
+    while (cycle < release_cycle + 200) begin
+      step();
+    end
+    uoc_fault_pkg::fault_instance = "u_slot_ram_05";
+    uoc_fault_pkg::fault_bit = 7;
+    uoc_fault_pkg::fault_value = 1'b1;
+  endtask
+
+  task automatic ring_reset_at(real fall_ns);
+    if ($realtime > fall_ns) begin
+      fail("the ring reset of the pass comes after the point it was placed at");
+    end
+    wait_until(fall_ns);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  task automatic expect_reset_values(string what);
+    ring_expect(REGISTER_CONTROL, 8'h01, what);
+    ring_expect(REGISTER_STATUS, 8'h00, what);
+    ring_expect(REGISTER_FAIL_SLOT_LOW, 8'h00, what);
+    ring_expect(REGISTER_FAIL_SLOT_HIGH, 8'h00, what);
+    ring_expect(REGISTER_FAIL_TAG, 8'h00, what);
+    ring_expect(REGISTER_STATUS, 8'h00, what);
+  endtask
+
+  // The fault is taken off, so a copy left from the March before shows as a wrong result
+  task automatic clean_bist(string what);
+    int       cycles;
+    bit [7:0] status;
+    bit [7:0] low;
+    bit [7:0] high;
+    bit [7:0] tag;
+    uoc_fault_pkg::fault_instance = "";
+    run_bist(cycles, status, low, high, tag);
+    check_bist(what, status, low, high, tag, 24'd0);
+  endtask
+
+  task automatic read_results(output bit [7:0] status, output bit [7:0] low, output bit [7:0] high,
+                              output bit [7:0] tag);
+    ring_read(REGISTER_STATUS, status);
+    ring_read(REGISTER_FAIL_SLOT_LOW, low);
+    ring_read(REGISTER_FAIL_SLOT_HIGH, high);
+    ring_read(REGISTER_FAIL_TAG, tag);
+  endtask
+
+  // A read that a ring reset cuts after its byte cut_after, offset_ns after the edge that samples that byte
+  task automatic ring_cut(int cut_after, real offset_ns);
+    ring_packets.delete();
+    @(posedge ring_clk);
+    fork
+      begin
+        #1.0;
+        ring_in_valid = 1'b1;
+        ring_in = PACKET_READ;
+        @(posedge ring_clk);
+        #1.0;
+        ring_in = REGISTER_ID;
+        @(posedge ring_clk);
+        #1.0;
+        ring_in = 8'($urandom());
+        @(posedge ring_clk);
+        #1.0;
+        ring_in_valid = 1'b0;
+        ring_in = 8'($urandom());
+      end
+      begin
+        repeat (cut_after + 1) @(posedge ring_clk);
+        #(offset_ns);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (2) @(posedge ring_clk);
+  endtask
+
   // TESTS
   task automatic test_workload();
     int     latency;
@@ -1690,6 +1860,11 @@ module uoc_tb;
   endtask
 
   task automatic test_core_reset();
+    real       fall_points[$] = '{0.02, 0.15, 0.3, 0.5, 0.7, 0.85, 0.98};
+    address_t  window;
+    int        waited;
+    int        expected;
+    string     part;
     int        cycles;
     bit [7:0]  status;
     bit [7:0]  low;
@@ -1702,7 +1877,73 @@ module uoc_tb;
     write32(MIXED_BASE + 39'd1024, encode_j(21'(-1024), 5'd0));
     write_straight(STRAIGHT_BASE, 16);
     targets = {MIXED_BASE, MIXED_BASE + 39'h40, MIXED_BASE + 39'h102, STRAIGHT_BASE};
+
+    // Window at the first edge in reset
+    // rst_n falls at one of seven points of a cycle, and a window is on the port at the next edge. The block is
+    // idle and ready before it, so a fetch_ready that still follows its flop takes the window at that edge. The
+    // instruction cache keeps offering the window until it is taken, and it must start the stream after reset.
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    quiet_branch_unit();
+    fetch_rate(0, 0);
+    ready_random(100);
+    foreach (fall_points[i]) begin
+      if (part == "rest") begin
+        break;
+      end
+      window = STRAIGHT_BASE + 39'(64 * i);
+      pass_name = $sformatf("rst_n falling %0.2f of a cycle after an edge", fall_points[i]);
+      icache_off();
+      stop_fetch(window + 39'd96);
+      wait_quiet(10);
+      waited = 0;
+      while (fetch_ready !== 1'b1) begin
+        step();
+        waited++;
+        if (waited > 50) begin
+          fail("fetch_ready stays low with the block idle");
+        end
+      end
+      @(posedge clk);
+      icache_active = 1'b1;
+      icache_block = window;
+      icache_first = 1'b1;
+      icache_first_parcel = 4'd6;
+      icache_asid = stream_asid;
+      icache_priv = stream_priv;
+      icache_wait = 0;
+      #(period_ns * fall_points[i]);
+      rst_n = 1'b0;
+      step(6);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      if (!reset_first_window) begin
+        fail("the bench did not offer the window at the first edge in reset");
+      end
+      after_core_release();
+      while (!stream_started) begin
+        step();
+        if (core_high_edges > 20) begin
+          fail("the window offered across the reset was not taken after it");
+        end
+      end
+      if (expect_pc != window + 39'd12) begin
+        fail($sformatf("the first window after reset started the stream at %h, not at %h", expect_pc,
+                       window + 39'd12));
+      end
+      expected = count_ops(window + 39'd12, window + 39'd128);
+      wait_ops(expected, 300, "stream from the window offered across the reset");
+      wait_quiet(10);
+      if (stream_ops != expected) begin
+        fail($sformatf("%0d ops from the window offered across the reset and the three after it, expected %0d",
+                       stream_ops, expected));
+      end
+    end
+    pass_name = "";
     stop_fetch(HIGH_BASE);
+    if (part == "window") begin
+      return;
+    end
 
     // Redirect right after reset
     traffic_on();
@@ -1839,12 +2080,32 @@ module uoc_tb;
   endtask
 
   task automatic test_ring_reset();
+    string    part;
+    int       only_pass;
+    real      sweep_ahead[$] = '{4000.0, 2500.0, 1500.0, 900.0, 500.0, 250.0, 130.0, 100.0, 94.0, 88.0, 82.0, 74.0,
+                                 67.0, 61.0, 55.0, 49.0, 41.0, 30.0, 16.0, 0.0};
+    real      after_done[$] = '{1.7};
+    real      rewrite_ahead[$] = '{1500.0, 75.0, 55.0, 35.0};
+    real      core_ahead[$] = '{300.0, 60.0, 25.0};
+    real      both_ahead[$] = '{300.0, 40.0};
+    real      release_ns;
+    real      fall_ns;
+    real      written_ns;
+    real      phase;
+    int       pass;
+    bit       old_march;
+    string    answer;
     bit [7:0] status;
     int       cycles;
     bit [7:0] low;
     bit [7:0] high;
     bit [7:0] tag;
+    bit [7:0] data;
     longint   previous;
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    only_pass = -1;
+    void'($value$plusargs("pass=%d", only_pass));
     set_context(16'd6, 2'd1);
     write_mixed(MIXED_BASE, 1024, 50, 2, 3, 8);
     write32(MIXED_BASE + 39'd1024, encode_j(21'(-1024), 5'd0));
@@ -1867,46 +2128,239 @@ module uoc_tb;
     ring_expect(REGISTER_CONTROL, 8'h01, "CONTROL after packets for other nodes");
 
     // Mid-traffic, cache disabled
-    traffic_on();
-    stop_fetch(HIGH_BASE);
-    redirect(MIXED_BASE);
-    step(300);
-    ring_write(REGISTER_CONTROL, 8'h00);
-    step(100);
-    previous = total_ops;
-    ring_reset_pulse(4);
-    ring_expect(REGISTER_CONTROL, 8'h01, "first packet after ring reset");
-    if (total_ops == previous) begin
-      fail("no op was delivered across the ring reset");
-    end
-    quiet_branch_unit();
-    stop_fetch(STRAIGHT_BASE + 39'h1e0);
-    step(20);
-    warm(STRAIGHT_BASE, 128);
-    expect_hit(STRAIGHT_BASE, "cache enabled again by the ring reset");
+    if (part == "all" || part == "traffic") begin
+      traffic_on();
+      stop_fetch(HIGH_BASE);
+      redirect(MIXED_BASE);
+      step(300);
+      ring_write(REGISTER_CONTROL, 8'h00);
+      step(100);
+      previous = total_ops;
+      ring_reset_pulse(4);
+      ring_expect(REGISTER_CONTROL, 8'h01, "first packet after ring reset");
+      if (total_ops == previous) begin
+        fail("no op was delivered across the ring reset");
+      end
+      quiet_branch_unit();
+      stop_fetch(STRAIGHT_BASE + 39'h1e0);
+      step(20);
+      warm(STRAIGHT_BASE, 128);
+      expect_hit(STRAIGHT_BASE, "cache enabled again by the ring reset");
 
-    // Mid-BIST
-    traffic_on();
-    stop_fetch(HIGH_BASE);
-    redirect(MIXED_BASE);
-    ring_write(REGISTER_CONTROL, 8'h03);
-    step(1500);
-    previous = total_ops;
-    ring_reset_pulse(3);
-    ring_expect(REGISTER_CONTROL, 8'h01, "first packet after ring reset in mid-BIST");
-    step(6000);
-    if (total_ops == previous) begin
-      fail("no op was delivered while BIST finished after the ring reset");
+      // Mid-BIST
+      traffic_on();
+      stop_fetch(HIGH_BASE);
+      redirect(MIXED_BASE);
+      ring_write(REGISTER_CONTROL, 8'h03);
+      step(1500);
+      previous = total_ops;
+      ring_reset_pulse(3);
+      ring_expect(REGISTER_CONTROL, 8'h01, "first packet after ring reset in mid-BIST");
+      step(6000);
+      if (total_ops == previous) begin
+        fail("no op was delivered while BIST finished after the ring reset");
+      end
+      quiet_branch_unit();
+      expect_reset_values("after a ring reset in mid-BIST, before any request");
+
+      // New run after it
+      run_bist(cycles, status, low, high, tag);
+      check_bist("run after a ring reset in mid-BIST", status, low, high, tag, 24'd0);
+      stop_fetch(STRAIGHT_BASE + 39'h1e0);
+      warm(STRAIGHT_BASE, 128);
+      expect_hit(STRAIGHT_BASE, "cache after BIST");
+      wait_quiet(10);
     end
+
+    // Calibration
+    // The first STATUS read that shows done, counted from the release, places every later pass. The read comes
+    // some 30 to 60 ns after the controller's done, by the ring node's confirmation and the packet that polls.
+    watchdog_cycles = cycle + 60000;
+    pass_name = "a March under a stall, for the calibration";
+    march_start(march_phase(0), release_ns);
+    poll_done(1'b1, cycle, status);
+    march_done_ns = $realtime - release_ns;
+    ring_read(REGISTER_FAIL_SLOT_LOW, low);
+    ring_read(REGISTER_FAIL_SLOT_HIGH, high);
+    ring_read(REGISTER_FAIL_TAG, tag);
+    check_bist("March under a stall with slot macro 5 faulty", status, low, high, tag, 24'h000020);
+    uoc_fault_pkg::fault_instance = "";
+    ring_write(REGISTER_CONTROL, 8'h01);
     poll_done(1'b0, cycle, status);
-    quiet_branch_unit();
+    pass_name = "";
+    $display("ring_reset: the first STATUS read with done returns %0.1f ns after the release", march_done_ns);
 
-    // New run after it
-    run_bist(cycles, status, low, high, tag);
-    check_bist("run after a ring reset in mid-BIST", status, low, high, tag, 24'd0);
-    stop_fetch(STRAIGHT_BASE + 39'h1e0);
-    warm(STRAIGHT_BASE, 128);
-    expect_hit(STRAIGHT_BASE, "cache after BIST");
+    // Ring reset against the end of a March
+    // The reset falls from 4 us before the calibrated done read to 8 ns after it, while the release moves over the
+    // ring cycle. A March whose request falls while it runs must end without a result, so STATUS and the fail
+    // registers keep their reset values until a new request, which must then run to a clean result.
+    if (part == "all" || part == "sweep") begin
+      foreach (sweep_ahead[i]) begin
+        if (only_pass >= 0 && i != only_pass) begin
+          continue;
+        end
+        watchdog_cycles = cycle + 60000;
+        phase = march_phase(i + 1);
+        pass_name = $sformatf("sweep pass %0d, ring reset %0.1f ns before the done read, release %0.2f ns past ring_clk",
+                              i, sweep_ahead[i], phase);
+        march_start(phase, release_ns);
+        fall_ns = release_ns + march_done_ns - sweep_ahead[i];
+        ring_reset_at(fall_ns);
+        wait_until(release_ns + march_done_ns + READS_AFTER_NS);
+        expect_reset_values("after a ring reset at the end of a March, before any request");
+        clean_bist("new request after a ring reset at the end of a March");
+        march_passes++;
+      end
+
+      // Ring reset after STATUS has shown done
+      foreach (after_done[i]) begin
+        watchdog_cycles = cycle + 60000;
+        phase = march_phase(sweep_ahead.size() + i + 1);
+        pass_name = $sformatf("a ring reset %0.1f ns after the first STATUS read with done", after_done[i]);
+        march_start(phase, release_ns);
+        poll_done(1'b1, cycle, status);
+        ring_read(REGISTER_FAIL_SLOT_LOW, low);
+        if (status != 8'h05 || low != 8'h20) begin
+          fail($sformatf("STATUS %02h and FAIL_SLOT_LOW %02h with slot macro 5 faulty, expected 05 and 20", status,
+                         low));
+        end
+        ring_reset_at($realtime + after_done[i]);
+        expect_reset_values("after a ring reset that followed done, before any request");
+        clean_bist("new request after a ring reset that followed done");
+        march_passes++;
+      end
+      pass_name = "";
+    end
+
+    // Request written again while the old March runs
+    // The old March's end answers the request when it is high again at the end of the drain, and a new March runs
+    // otherwise. Either gives the faulty macro's result, which STATUS must show only with done.
+    if (part == "all" || part == "rewrite") begin
+      foreach (rewrite_ahead[i]) begin
+        watchdog_cycles = cycle + 60000;
+        phase = march_phase(40 + i);
+        pass_name = $sformatf("bist_start written again %0.1f ns before the calibrated done read", rewrite_ahead[i]);
+        march_start(phase, release_ns);
+        ring_reset_at(release_ns + march_done_ns - 2500.0);
+        wait_until(release_ns + march_done_ns - rewrite_ahead[i] - 20.0);
+        ring_write(REGISTER_CONTROL, 8'h03);
+        written_ns = $realtime;
+        poll_done(1'b1, cycle, status);
+        old_march = $realtime < release_ns + march_done_ns + 1000.0;
+        ring_read(REGISTER_FAIL_SLOT_LOW, low);
+        ring_read(REGISTER_FAIL_SLOT_HIGH, high);
+        ring_read(REGISTER_FAIL_TAG, tag);
+        check_bist("request written again after a ring reset", status, low, high, tag, 24'h000020);
+        if (rewrite_ahead[i] >= 1000.0 && !old_march) begin
+          fail("a request written again long before the end of the old March was not answered by that March");
+        end
+        answer = old_march ? "the old March" : "a new March";
+        $display("ring_reset: bist_start written again %0.1f ns before the calibrated done read, answered by %s",
+                 rewrite_ahead[i], answer);
+        uoc_fault_pkg::fault_instance = "";
+        ring_write(REGISTER_CONTROL, 8'h01);
+        poll_done(1'b0, cycle, status);
+        march_passes++;
+      end
+      pass_name = "";
+      clean_bist("new request after the requests written again");
+    end
+
+    // Core reset at the end of a March
+    // bist_start stays set, so the core answers it with done and aborted once out of reset. Until then a read
+    // returns the copy of the last done or the cleared one, and STATUS shows done only with a matching copy.
+    if (part == "all" || part == "core") begin
+      for (int i = 0; i <= core_ahead.size(); i++) begin
+        watchdog_cycles = cycle + 60000;
+        phase = march_phase(50 + i);
+        march_start(phase, release_ns);
+        if (i < core_ahead.size()) begin
+          pass_name = $sformatf("a core reset %0.1f ns before the calibrated done read", core_ahead[i]);
+          wait_until(release_ns + march_done_ns - core_ahead[i]);
+        end else begin
+          pass_name = "a core reset after the first STATUS read with done";
+          poll_done(1'b1, cycle, status);
+        end
+        fork
+          begin
+            rst_n = 1'b0;
+            step(8);
+            #(period_ns * 0.3);
+            rst_n = 1'b1;
+          end
+          repeat (4) begin
+            ring_read(REGISTER_STATUS, status);
+            if (status[0] && status != 8'h05 && status != 8'h03) begin
+              fail($sformatf("STATUS %02h across a core reset at the end of a March, expected 05 or 03 with done",
+                             status));
+            end
+            ring_read(REGISTER_FAIL_SLOT_LOW, data);
+            if (data != 8'h20 && data != 8'h00) begin
+              fail($sformatf("FAIL_SLOT_LOW %02h across a core reset at the end of a March, expected 20 or 00",
+                             data));
+            end
+          end
+        join
+        step(400);
+        poll_done(1'b1, cycle, status);
+        read_results(status, low, high, tag);
+        if (status != 8'h03 || {tag, high, low} != 24'd0) begin
+          fail($sformatf("STATUS %02h fail %02h %02h %02h after a core reset with bist_start set, expected 03 and none",
+                         status, tag, high, low));
+        end
+        uoc_fault_pkg::fault_instance = "";
+        ring_write(REGISTER_CONTROL, 8'h01);
+        poll_done(1'b0, cycle, status);
+        march_passes++;
+      end
+      pass_name = "";
+      clean_bist("new request after the core resets at the end of a March");
+    end
+
+    // Both resets at the end of a March
+    // The ring reset clears bist_start before the core leaves reset, so the core finds no request and the ring
+    // registers keep their reset values until the next one.
+    if (part == "all" || part == "both") begin
+      for (int i = 0; i <= both_ahead.size(); i++) begin
+        watchdog_cycles = cycle + 60000;
+        phase = march_phase(60 + i);
+        march_start(phase, release_ns);
+        if (i < both_ahead.size()) begin
+          pass_name = $sformatf("both resets %0.1f ns before the calibrated done read", both_ahead[i]);
+          wait_until(release_ns + march_done_ns - both_ahead[i]);
+        end else begin
+          pass_name = "both resets after the first STATUS read with done";
+          poll_done(1'b1, cycle, status);
+        end
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+        step(3);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        step(40);
+        wait_until(release_ns + march_done_ns + READS_AFTER_NS);
+        expect_reset_values("after both resets at the end of a March, before any request");
+        clean_bist("new request after both resets at the end of a March");
+        march_passes++;
+      end
+      pass_name = "";
+    end
+
+    // Packet cut by a ring reset
+    // ring_rst_n falls after the edge that samples each byte of a read, early and late in the ring cycle, while the
+    // node sends that byte on. The next edge is in reset and must not see it valid, and the packet after is served.
+    if (part == "all" || part == "cut") begin
+      for (int cut = 0; cut < 3; cut++) begin
+        ring_cut(cut, 0.3);
+        ring_expect(REGISTER_ID, 8'h55, $sformatf("first packet after a ring reset early in byte %0d of a read", cut));
+        ring_cut(cut, 4.6);
+        ring_expect(REGISTER_ID, 8'h55, $sformatf("first packet after a ring reset late in byte %0d of a read", cut));
+      end
+    end
+    $display("ring_reset: %0d passes at the end of a March", march_passes);
   endtask
 
   task automatic test_bist();
