@@ -117,3 +117,13 @@ fails = "bench:run/test=fill_order"
 [[fault]]
 patch = "tests/cases/faults/bist_without_drain.patch"
 fails = "bench:run/test=bist_traffic"
+
+# DR-31 fetch_ready in reset
+[[fault]]
+patch = "tests/cases/faults/fetch_ready_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# DR-32 result copy after ring reset
+[[fault]]
+patch = "tests/cases/faults/result_copy_after_ring_reset.patch"
+fails = "bench:run/test=ring_reset"
