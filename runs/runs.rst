@@ -359,6 +359,16 @@ area without macros.
      - 0 in judged rules
      - 8,960
      - S14, the sign-off run of layout R8
+   * - S15
+     - b83cfb0
+     - release run of R8, three modes, SIGNOFF PASS with nothing open
+     - +9.5
+     - 0
+     - +1.9
+     - 0
+     - 0 in judged rules
+     - 8,960
+     - S14, section Release run S15
 
 Hand-off views of earlier layouts
 ---------------------------------

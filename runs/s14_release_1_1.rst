@@ -94,6 +94,16 @@ Own checks in the same make::
 ``check-march`` took 1,666 s here against 153 s in S12, since its netlist build ran beside other simulations.
 ``check-hold-margin`` also ran once by hand on the same build before the make reached it, with the same result.
 
+Release run S15
+---------------
+
+``signoff run signoff/uoc.toml --release -j 10 --out build/signoff_release`` then ran on the same build and commit::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS uoc: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure equalled S14's record, and nothing was open.
+
 What failed or went unchecked
 -----------------------------
 
