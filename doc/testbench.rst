@@ -80,9 +80,12 @@ note requires delivery, each with a time limit. Hit latency is counted in edges 
 launches the first op, that is the edge before the one that samples ``uop_valid[0]`` high. A latency of 6 or less counts
 as a hit.
 
-During core reset, from the second edge after ``rst_n`` falls until the second edge after it rises, the bench checks
-that ``fetch_ready`` and ``uop_valid`` are 0. During ring reset, from the second ring edge after ``ring_rst_n`` falls
-until the third after it rises, ``ring_out_valid`` must be 0. Outside ring reset every byte taken at one ring edge must
+At every ``clk`` edge with ``rst_n`` low, and at the first two edges after it rises, the bench checks that
+``fetch_ready`` and ``uop_valid`` are 0. At every ``ring_clk`` edge with ``ring_rst_n`` low, and at the first three
+after it rises, ``ring_out_valid`` must be 0. Both rules start at the first edge, since the plan gates the three outputs
+with the reset synchronizer's output, which asserts as the pin falls. The instruction cache counts a window as sent at
+any edge where ``fetch_valid`` and ``fetch_ready`` are both 1, so a window taken at an edge in reset is lost, and the
+bench fails it under that name before the rule on ``fetch_ready``. Outside ring reset every byte taken at one ring edge must
 leave at the next, and every packet that comes back must have three bytes.
 
 Reference model
@@ -223,16 +226,27 @@ Runs
        hits may stop after a line that ends in a fused auipc/jalr, so the run waits for the ops up to the end of the
        first such line at most
    * - ``core_reset``
-     - core reset in mid-traffic with a ring read and a redirect during it, a redirect at the third edge after, a
-       window offered from the third edge after a reset with ``test_mode`` high for four of its cycles, a core reset
-       after a finished BIST with ``bist_start`` left high, and one in mid-BIST
-     - ``ID`` reads 0x55 during the reset, the window starts the stream at its ``fetch_start``, ``FAIL_SLOT_LOW``
-       reads only the old copy or 0 across the reset, ``STATUS`` then reads done and aborted with no fail bit
+     - a window on the port at the first edge after ``rst_n`` falls, with the block idle and ready and the fall at
+       0.02, 0.15, 0.3, 0.5, 0.7, 0.85 and 0.98 of a cycle after the edge before, core reset in mid-traffic with a
+       ring read and a redirect during it, a redirect at the third edge after, a window offered from the third edge
+       after a reset with ``test_mode`` high for four of its cycles, a core reset after a finished BIST with
+       ``bist_start`` left high, and one in mid-BIST
+     - no window is taken at an edge in reset, and the window offered across each of the seven resets starts the
+       stream at its ``fetch_start`` and delivers its ops and those of the three blocks after it. ``ID`` reads 0x55
+       during the reset, the window starts the stream at its ``fetch_start``, ``FAIL_SLOT_LOW`` reads only the old
+       copy or 0 across the reset, ``STATUS`` then reads done and aborted with no fail bit
    * - ``ring_reset``
      - register checks and packets for other nodes, a ring reset in mid-traffic with the cache disabled, and one in
-       mid-BIST
+       mid-BIST. Then Marches started under a stall with slot macro 5 faulty (see "End of a March" below): 20 ring
+       resets from 4 us before the end to just after it and one after ``STATUS`` has shown done, four requests
+       written again after a ring reset, four core resets and three of both resets in the same window. Last, six
+       reads cut by a ring reset after each of their bytes, early and late in the ring cycle
      - ops keep coming during both resets, a packet from the third ring edge after is served, ``CONTROL`` reads
-       0x01, lines hit again, and a later BIST run passes
+       0x01, lines hit again, and a later BIST run passes. After every ring reset at the end of a March ``CONTROL``
+       reads 0x01 and ``STATUS`` and the three fail registers read 0 until a new request, which then runs to a clean
+       result. A request written again gets done only with the faulty macro's result, from the old March when written
+       1,500 ns before its end. After a core reset ``STATUS`` shows done only as 0x05 or 0x03, ``FAIL_SLOT_LOW`` reads
+       0x20 or 0, and both settle at the aborted answer. The packet after each cut is served
    * - ``bist``
      - a clean BIST run, one with a stuck-at-0 in ``u_slot_ram_13`` bit 41, one with a stuck-at-1 in
        ``u_tag_ram_1`` bit 200, stuck-at-0 in bit 1 and stuck-at-1 in bit 130 of ``u_tag_ram_0``, and two faults of
@@ -279,6 +293,43 @@ Runs
        block runs elsewhere followed by a flushing redirect, and a flush during a stream
      - the flushed line misses, a line completed before a flush is never found after it, and the new code is
        delivered and then cached
+
+End of a March
+~~~~~~~~~~~~~~
+
+A ring reset clears ``CONTROL.bist_start`` and leaves a running March going, so the ring registers must keep their reset
+values when it ends. Release 1.0 raised done at the end of every March, for one core cycle where the request had
+already fallen, and the ring node copied the results whenever a ring edge fell inside that cycle. The sweep must
+therefore meet that cycle with a ring edge in several passes, which a ring write alone cannot arrange. The write reaches
+the core at a ``ring_clk`` edge and the March then takes a fixed number of core cycles, so its end always lies in the
+same 1.07 ns of the ring cycle, and a sweep of the reset's time alone would find a one-cycle done in every pass or in
+none.
+
+- Each pass warms the 16 straight lines, replays them with rename held from edge 9, and writes ``CONTROL`` 0x03. The
+  interface note lets BIST have the macros only once every accepted hit has loaded its line, so the March starts when
+  rename is let go. The bench lets it go at the first core edge that comes a set time after a ``ring_clk`` edge, to
+  0.1 ns, and that time steps by 0.618 of the ring cycle from pass to pass. Any ten passes in a row then leave no
+  gap over 0.9 ns in the ring cycle, under the 1.07 ns of a one-cycle done.
+- Slot macro 5 reads bit 7 as 1 from 200 cycles after the release to the end of the pass. By then the replay has
+  arrived whole, and the March reads the macro first in element 1, from its cycle 256. A copy taken from the March
+  left running therefore shows in ``STATUS`` and ``FAIL_SLOT_LOW``.
+- A calibration March measures the time from the release to the first ``STATUS`` read that shows done, 5,522.9 ns.
+  That read follows done by the ring node's five or six edges and by up to one polling packet, so the end of the
+  drain lies some 30 to 70 ns before it. The requests written again narrow this. One whose ``bist_start`` rose 75 ns
+  before the read was answered by the old March and one 55 ns before it was not, so the drain ends between about 57
+  and 72 ns before the read.
+- The ring reset falls 4,000, 2,500, 1,500, 900, 500, 250, 130, 100, 94, 88 and 82 ns before the calibrated read,
+  where the node is out of reset before the end of the drain, then 74, 67, 61, 55, 49, 41, 30, 16 and 0 ns before it,
+  across the end of the drain, the copy and the node's confirmation. Within the reset's own ring cycle its time moves
+  with the release's phase as well. One more pass resets the ring 1.7 ns after the read that shows done. The reads
+  of the reset values come 300 ns after the calibrated read, and the clean run after them.
+- The requests written again follow a ring reset 2,500 ns before the read, with ``bist_start`` rising 1,500, 75, 55
+  and 35 ns before it. The core resets fall 300, 60 and 25 ns before the read and after the read that shows done,
+  with ``bist_start`` left set. Both resets fall together 300 and 40 ns before it and after that read.
+- Each pass runs about two Marches, about 11,000 core cycles, so ``ring_reset`` takes 355,300 cycles. Each pass
+  starts the watchdog again. ``+part=`` runs one group alone (``traffic``, ``sweep``, ``rewrite``, ``core``,
+  ``both``, ``cut``) and ``+pass=N`` one pass of the sweep, after the calibration. In ``core_reset``, ``+part=window``
+  and ``+part=rest`` split the window passes from the rest.
 
 Sizes and margins
 -----------------
@@ -374,9 +425,11 @@ The runs were made with Verilator 5.046 against the RTL at the time of writing.
 
 All twelve runs together took 6.7 to 7.1 s in the bench check before ``stall_sweep`` was added, with between 500 and
 37,500 core cycles each. ``bist`` took 37,500 cycles, since it holds seven BIST runs, and ``bist_traffic`` 36,500, since
-it decodes through the end of five. ``fill_order`` takes 32,500. The shared ``backpressure,stall_sweep`` run is now the
-longest, about 117,700 cycles at 54a2c4f, since ``stall_sweep`` alone takes 112,717 with its twelve short-stream BIST
-passes. It took 1.17 s of simulation there. We have not timed the whole bench check again since.
+it decodes through the end of five. ``fill_order`` takes 32,500. The shared ``backpressure,stall_sweep`` run takes about
+117,700 cycles, as ``stall_sweep`` alone takes 112,717 with its twelve short-stream BIST passes, and took 1.17 s of
+simulation at 54a2c4f. ``ring_reset`` is now the longest, 355,287 cycles since f69aa00, as its 32 passes at
+the end of a March run about two Marches each. In the bench check of record B3 on the 1.1 RTL it took 4.98 s of
+simulation, and all twelve runs 9.0 s, where the same check on the shared machine gave 3.5 s before the change.
 
 Seeds
 ~~~~~
@@ -809,7 +862,12 @@ Where the interface note leaves a point open, the bench takes the following view
   and must start the stream.
 - ``c.lui`` with ``rd`` 2 is ``c.addi16sp``. ``c.lui`` with ``rd`` 0 and a nonzero immediate is a hint and expands to
   ``lui x0``.
-- While ``bist_done`` reads 0, the other ``STATUS`` bits are not checked.
+- While ``bist_done`` reads 0, the other ``STATUS`` bits are not checked, except after a ring reset and before the
+  next request, where the whole register must read 0.
+- The outcomes at the end of a March are those of the plan's sections Resets and Result copy, which the interface note
+  does not give yet. After a ring reset ``STATUS`` and the fail registers keep their reset values until the next
+  request. A request written again while the old March runs is answered by that March when it is high as the drain
+  ends, and by a new March otherwise, and either answer is the faulty macro's result.
 - A fetch-fault op has ``compressed`` at 0, so its length is 4.
 - A window with ``fetch_end`` below 15 ends its stream at once, so the open line completes there and is filled under
   the rule for lines that complete while the fill engine is free. The next window or redirect is not needed.
@@ -836,8 +894,15 @@ Checks not made
 - The hit rate over 1,000 cycles, for the capacity reason above.
 - The 8-cycle bound for a change of ``cache_enable``. The bench waits 20 cycles after it has received the write's
   answer.
-- That a BIST run completes after a ring reset. Its result is lost with the ring registers, so we check only that
-  traffic goes on and that the next run passes.
+- That a March left running by a ring reset completes when no request follows. It then ends with no sign at the
+  ports, and we check that the ring registers keep their reset values past its end and that the next run passes. A
+  request written again 1,500 ns before the end is answered by that March, which shows that it runs on.
+- Where the drain ends. The end of a March is not visible at the ports, and the calibration and the requests written
+  again place it only to within about 15 ns. The passes near the end are therefore spread from 0 to 74 ns before the
+  calibrated read. They also rest on the time from the release to the end being the same in every pass, which the
+  bench does not measure outside the calibration.
+- Any bad design that only the requests written again, or the core resets and both resets at the end of a March,
+  would catch. The 1.0 RTL passes them apart from the rule on ``fetch_ready`` (record B3 in the Runs note).
 - Which invalid way of a half a fill takes, which the plan leaves open. The replacement reference accepts any. The
   victims of full sets are checked against the tree in sets 14 and 49 only, and elsewhere only for the rule that the
   line most recently filled or hit stays.

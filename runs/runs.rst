@@ -369,6 +369,16 @@ area without macros.
      - 0 in judged rules
      - 8,960
      - S14, section Release run S15
+   * - B3
+     - 8f13b75 and b83cfb0
+     - bench, 1.0 RTL against 1.1 RTL
+     - none
+     - none
+     - none
+     - not routed
+     - not routed
+     - none
+     - B3, outputs in reset and the result copy after a ring reset
 
 Hand-off views of earlier layouts
 ---------------------------------
