@@ -85,8 +85,8 @@ At every ``clk`` edge with ``rst_n`` low, and at the first two edges after it ri
 after it rises, ``ring_out_valid`` must be 0. Both rules start at the first edge, since the plan gates the three outputs
 with the reset synchronizer's output, which asserts as the pin falls. The instruction cache counts a window as sent at
 any edge where ``fetch_valid`` and ``fetch_ready`` are both 1, so a window taken at an edge in reset is lost, and the
-bench fails it under that name before the rule on ``fetch_ready``. Outside ring reset every byte taken at one ring edge must
-leave at the next, and every packet that comes back must have three bytes.
+bench fails it under that name before the rule on ``fetch_ready``. Outside ring reset every byte taken at one ring edge
+must leave at the next, and every packet that comes back must have three bytes.
 
 Reference model
 ---------------
@@ -313,11 +313,11 @@ none.
 - Slot macro 5 reads bit 7 as 1 from 200 cycles after the release to the end of the pass. By then the replay has
   arrived whole, and the March reads the macro first in element 1, from its cycle 256. A copy taken from the March
   left running therefore shows in ``STATUS`` and ``FAIL_SLOT_LOW``.
-- A calibration March measures the time from the release to the first ``STATUS`` read that shows done, 5,522.9 ns.
-  That read follows done by the ring node's five or six edges and by up to one polling packet, so the end of the
-  drain lies some 30 to 70 ns before it. The requests written again narrow this. One whose ``bist_start`` rose 75 ns
-  before the read was answered by the old March and one 55 ns before it was not, so the drain ends between about 57
-  and 72 ns before the read.
+- A calibration March measures the time from the release to the first ``STATUS`` read that shows done, 5,522.9 ns. That
+  read follows done by the ring node's five or six edges and by up to one polling packet, so the end of the drain lies
+  some 30 to 70 ns before it. The requests written again narrow this. One whose ``bist_start`` rose about 75 ns before
+  the read was answered by the old March and one 55 ns before it was not, so the drain ends between about 57 and 72 ns
+  before the read.
 - The ring reset falls 4,000, 2,500, 1,500, 900, 500, 250, 130, 100, 94, 88 and 82 ns before the calibrated read,
   where the node is out of reset before the end of the drain, then 74, 67, 61, 55, 49, 41, 30, 16 and 0 ns before it,
   across the end of the drain, the copy and the node's confirmation. Within the reset's own ring cycle its time moves
@@ -326,10 +326,10 @@ none.
 - The requests written again follow a ring reset 2,500 ns before the read, with ``bist_start`` rising 1,500, 75, 55
   and 35 ns before it. The core resets fall 300, 60 and 25 ns before the read and after the read that shows done,
   with ``bist_start`` left set. Both resets fall together 300 and 40 ns before it and after that read.
-- Each pass runs about two Marches, about 11,000 core cycles, so ``ring_reset`` takes 355,300 cycles. Each pass
-  starts the watchdog again. ``+part=`` runs one group alone (``traffic``, ``sweep``, ``rewrite``, ``core``,
-  ``both``, ``cut``) and ``+pass=N`` one pass of the sweep, after the calibration. In ``core_reset``, ``+part=window``
-  and ``+part=rest`` split the window passes from the rest.
+- Each pass runs about two Marches, about 11,000 core cycles, so ``ring_reset`` takes 355,287 cycles. Each pass starts
+  the watchdog again. ``+part=`` runs one group alone (``traffic``, ``sweep``, ``rewrite``, ``core``, ``both``, ``cut``)
+  and ``+pass=N`` one pass of the sweep, after the calibration and before the pass after done. In ``core_reset``,
+  ``+part=window`` and ``+part=rest`` split the window passes from the rest.
 
 Sizes and margins
 -----------------
@@ -708,7 +708,7 @@ does in the bench check.
      - ``bist_reset_reruns.patch``: out of core reset the BIST controller runs the March again for a request that
        it finds high
      - ``core_reset``
-     - cycle 11,172, "STATUS 05 after a core reset with bist_start high, expected done and aborted"
+     - cycle 11,496, "STATUS 05 after a core reset with bist_start high, expected done and aborted"
    * - DR-6
      - none
      -
@@ -734,9 +734,25 @@ does in the bench check.
      - ``bist_traffic``
      - cycle 378, "slot 0 at 00003002a0", in the BIST started during a stream, where a line read under the collars
        reaches rename
+   * - DR-31
+     - ``fetch_ready_in_reset.patch``: ``fetch_ready`` comes straight from the fetch register's ready flop, without
+       the gate of the core reset
+     - ``core_reset``
+     - cycle 50, "window at 0000300000 taken at clk edge 1 with rst_n low, where the block drops it", in the first
+       window pass, with ``rst_n`` falling 0.02 of a cycle after an edge
+   * - DR-32
+     - ``result_copy_after_ring_reset.patch``: the ring node copies the results at every rising edge of its
+       synchronized done, without ``CONTROL.bist_start``, and the controller raises done at the end of every March,
+       also one whose request has fallen
+     - ``ring_reset``
+     - cycle 47,908, "register 02 reads 04, expected 00" after a ring reset at the end of a March, in sweep pass 2,
+       with the reset 1,500 ns before the calibrated done read
 
-Each patch was first run against the whole bench (``signoff run --only lock,design,bench``), and every cycle in
-the table is the same there.
+Each patch up to DR-14 was first run against the whole bench (``signoff run --only lock,design,bench``), and every
+cycle in the table is the same there. The DR-31 and DR-32 patches were run only in the faults check, and their
+cycles are those of the same runs on the 1.0 RTL (record B3 in the Runs note). Since a run stops at its first
+failure, that record also gives the single parts that show the ``fetch_ready`` rule, the ``ring_out_valid`` rule and
+the other sweep passes failing there.
 
 - DR-1. The fix has two halves, and this patch plants the fetch register's. The other half, a stream started by a
   probe in build mode, is in the DR-2 patch, which fails the cached region with a gap in ``redirects``. With this
@@ -755,6 +771,12 @@ the table is the same there.
   first has written, needs a second set of fill registers and is not planted.
 - DR-5. The patch plants the core's half of the finding. The ring node's copy of the results at the rising edge of
   the synchronized done is not planted.
+- DR-31. The patch plants ``fetch_ready`` alone. ``ring_out_valid`` taken straight from its flop, the same fault on
+  the ring, has no entry, and only the reads cut by a ring reset in ``ring_reset`` catch it.
+- DR-32. The patch plants both halves of the fix, as 1.0 had them. By the plan's argument either half alone keeps
+  the copy out after a ring reset, so neither has an entry of its own, and we have not run them. On the 1.0 RTL three
+  of the 20 sweep passes fail, those whose March ends in the phase of the ring cycle where a ring edge meets the
+  one-cycle done.
 - DR-13. Without the assertion ``fill_order`` fails at cycle 690 with a wrong op at 0x380010, and seven other runs
   fail as well.
 - DR-6 and DR-7 have no entry. Both faults are in timing. An adder for the next index gives the same index as the
@@ -763,15 +785,16 @@ the table is the same there.
   the planned one. The design review leaves both to the placed timing report of the flow. An entry would need the
   flow to placement and the timing checks in each copy, which we have not set up.
 
-The faults check builds the bench once on the clean copy and once for each of the eight patches, and runs the named
-run in each. With ``-j 4`` on the shared machine it took 620 s, 28 minutes of CPU time, and passed 8 of 8 items
-(``signoff run --only lock,design,faults`` in a clone of commit a39a94a with these entries). That is what it adds to
-a sign-off run at that setting, about five times the bench check.
+The faults check builds the bench once on the clean copy and once for each of the ten patches, and runs the named
+run in each. With ``-j 4`` on the shared machine it took 1,483 s and passed 10 of 10 items (``signoff run --only
+lock,design,bench,faults`` at the commit that added the DR-31 and DR-32 entries, record B3). With eight patches at
+a39a94a it took 620 s. The shared machine carried a load of about 11 during this run.
 
 Coverage
 ~~~~~~~~
 
-All twelve runs reach every line and branch of the RTL that is counted, 1,467 lines and 660 branches. One point is
+All twelve runs reach every line and branch of the RTL that is counted, 1,516 lines and 685 branches of the 1.1 RTL
+in the check of record B3, where this note gave 1,467 and 660 for an earlier RTL. One point is
 excluded, the default item of the BIST controller's state case, which no input reaches. The default item of the
 OP-32 funct7 case in the decoder needs an OP-32 word with a funct7 other than 0, 0100000 and 0000001. Random illegal
 32-bit words hold one about once in 40, which the runs did not always draw, so the block of streams from every parcel
@@ -789,12 +812,18 @@ and the replacement sequence, which add about 15,000 cycles. The next whole sign
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL the bench
-catches 29 of the 30 and 19 of the 20, against bars of 26 and 14, and one more of the 20 is proved to change no
-output. Two of the four earlier survivors are now caught, the BIST background by the late faults of ``bist`` at cycle
-32,007 and the pseudo-LRU update by the replacement sequence of ``fill_order`` at cycle 28,919. The first-parcel
-mark of parcel 14 in the aligner was caught only by chance of the random chains, and the streams from every parcel
-of ``mixed_code`` now catch it on purpose.
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the 1.1 RTL the bench catches
+30 of the 30 and 19 of the 20, against bars of 26 and 14, and the one left is the ``expected_valid`` survivor below
+(``signoff run --only lock,design,bench,coverage,mutants -j 4`` at the bench of record B3, 1,293 s for the mutants). One
+more of the control draw, the way bit that steers the pseudo-LRU update inverted, was proved to change no output and
+replaced. Release 1.0 had the same figures. The draw holds two mutants of the new output gates, and both are caught. The
+gate of ``ring_out_valid`` held open fails ``privilege`` at the first ring edge of the power-up reset, where the
+mutation check starts the flops at random values, and the ring reset held asserted at that gate fails ``core_reset``
+when a ring byte does not leave one cycle after it arrived. This note gave 29 of the 30 for an earlier draw. Two of the
+four earlier survivors are now caught, the BIST background by the late faults of ``bist`` at cycle 32,007 and the
+pseudo-LRU update by the replacement sequence of ``fill_order`` at cycle 28,919. The first-parcel mark of parcel 14 in
+the aligner was caught only by chance of the random chains, and the streams from every parcel of ``mixed_code`` now
+catch it on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -838,18 +867,19 @@ of ``mixed_code`` now catch it on purpose.
      - ``mixed_code``
      - the line of a one-window stream misses
 
-Two mutants survive. Both change only which ops of build mode go out together, and the interface note sets no rule
-for that.
+One mutant survives in the present draw, and a second survived an earlier one. Both change only which ops of build
+mode go out together, and the interface note sets no rule for that.
 
-- ``expected_pc`` in the line register held at 0. Every group is then taken as a stream break, so bundles in build
-  mode end at group edges. The ops and PCs stay right and only fewer go out per bundle. The interface note requires
-  the ops of a bundle to be consecutive and sets no bundle size and no rate for build mode, so the bench has no rule
-  to check. The plan's output stage fills its six slots where it can, but that describes the design and is no
-  promise at the ports.
-- ``expected_valid`` in the line register set in every cycle after a redirect or reset. Its only effect is that the
-  first group after a core reset is not taken as a stream break when its PC is 0. Nothing comes before that group,
-  and its PC and ops are the same either way. The interface note says only that the first window after reset starts
-  a stream, so we take it as equivalent at the ports.
+- ``expected_pc`` in the line register held at 0, in the earlier draw. Every group is then taken as a stream break,
+  so bundles in build mode end at group edges. The ops and PCs stay right and only fewer go out per bundle. The
+  interface note requires the ops of a bundle to be consecutive and sets no bundle size and no rate for build mode, so
+  the bench has no rule to check. The plan's output stage fills its six slots where it can, but that describes the
+  design and is no promise at the ports.
+- ``expected_valid`` in the line register set in every cycle after a redirect or reset (survivor 110 in the run above,
+  the value of its ``decode_start`` branch stuck at 1). Its only effect is that the first group after a core reset is
+  not taken as a stream break when its PC is 0. Nothing comes before that group, and its PC and ops are the same either
+  way. The interface note says only that the first window after reset starts a stream, so we take it as equivalent at
+  the ports.
 
 Assumptions
 -----------
@@ -902,7 +932,8 @@ Checks not made
   calibrated read. They also rest on the time from the release to the end being the same in every pass, which the
   bench does not measure outside the calibration.
 - Any bad design that only the requests written again, or the core resets and both resets at the end of a March,
-  would catch. The 1.0 RTL passes them apart from the rule on ``fetch_ready`` (record B3 in the Runs note).
+  would catch. The 1.0 RTL passes the first group, and fails the other two only on the rule on ``fetch_ready`` in
+  their first pass (record B3 in the Runs note).
 - Which invalid way of a half a fill takes, which the plan leaves open. The replacement reference accepts any. The
   victims of full sets are checked against the tree in sets 14 and 49 only, and elsewhere only for the rule that the
   line most recently filled or hit stays.

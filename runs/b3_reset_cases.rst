@@ -97,11 +97,18 @@ releases lie within 0.71 ns of each other, inside the 1.07 ns of the one-cycle d
 depends only on the phase of the March's end against ``ring_clk``. ``uop_valid`` was already gated in 1.0, so its
 rule passes there.
 
+With the DR-31 and DR-32 entries the faults check passed 10 of 10 items in 1,483 s (``--only
+lock,design,bench,faults -j 4``, ``--out build/signoff_faults``), both new patches failing at the cycles of the 1.0
+runs above. The coverage and mutation checks (``--out build/signoff_mutants``) gave 100% of 1,516 lines and 685
+branches, 30 of 30 mutants over all modules and 19 of 20 in control logic, as in release 1.0. The survivor is the
+``expected_valid`` mutant of the line register that the Testbench note takes as equivalent at the ports.
+
 What went unchecked
 -------------------
 
-- The requests written again, and the checks of the core resets and both resets beyond the ``fetch_ready`` rule, pass
-  on 1.0 as well. They check outcomes that 1.0 also met, so we have no bad design that they alone catch.
+- The requests written again pass on 1.0 as well, since 1.0 met those outcomes. The core resets and both resets at
+  the end of a March fail on 1.0 only by the ``fetch_ready`` rule in their first pass, so their own checks were not
+  reached there. We have no bad design that these three groups alone catch.
 - The end of the drain is not visible at the ports. The calibration places it within about 15 ns (between 57 and 72
   ns before the first ``STATUS`` read that shows done), so the passes near the end are spread over 0 to 74 ns.
 - A March left running by a ring reset with no request after it gives no sign at the ports that it completed. The
