@@ -143,9 +143,10 @@ Normal operation
 Fetch windows
 ~~~~~~~~~~~~~
 
-A window is transferred at an edge where ``fetch_valid`` and ``fetch_ready`` are both high. The instruction cache sends the
-windows of a stream in address order. The first window of a stream has ``fetch_start`` at the target's parcel, and later
-windows have ``fetch_start`` of 0. ``fetch_end`` is 15 except in the last window that the instruction cache sends before a
+A window is transferred at an edge where ``fetch_valid`` and ``fetch_ready`` are both high. A window that has not been
+taken may be withdrawn or changed. The first window of a stream has ``fetch_start`` at the target's parcel, and later
+windows have ``fetch_start`` of 0. Before the first redirect after reset any window may start a stream. After a redirect the
+instruction cache sends the new stream's windows in address order, with ``fetch_end`` 15 except in the last before the next
 redirect. Parcels outside ``fetch_start`` to ``fetch_end`` are ignored.
 
 A window ends the current stream when it is not the next 32-byte block after the previous window, when the previous window had
@@ -157,7 +158,8 @@ After reset the block is in build mode and the first window starts a stream. A r
 
 Every instruction of a stream becomes exactly one op, or one fused op together with its pair partner. A window with
 ``fetch_fault`` set gives one exception op at the PC of the first instruction that it would have completed: the carried
-half's PC if a 32-bit instruction straddles into it, else the window's ``fetch_start``. The stream ends after that op.
+half's PC if a 32-bit instruction straddles into it, else the window's ``fetch_start``. The stream ends after that op. A
+window that follows it without a redirect starts a new stream at its ``fetch_start``.
 
 Micro-ops at the east port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,6 +170,7 @@ the PC of slot k+1 is the PC of slot k plus the length of slot k's op. The first
 
 The block delivers the ops of a stream in program order, each exactly once, with no gap, starting at the stream's first
 instruction. A stream may stop early. In stream mode it stops after a line that ends in a jump, until the next redirect.
+The branch unit therefore redirects after every JUMP op, even one whose target is the next instruction.
 
 Micro-op format
 ~~~~~~~~~~~~~~~
@@ -233,6 +236,7 @@ Micro-op format
 
 The length of an op in bytes is 2 or 4 for a single instruction (from ``compressed``) and the sum of both lengths for a fused op.
 An exception op has length 4 unless its raw instruction is 16 bits, and it ends the stream's decoding only for a fetch fault.
+A fetch-fault op has ``compressed`` 0 and length 4.
 
 Decode rules
 ~~~~~~~~~~~~
@@ -240,8 +244,8 @@ Decode rules
 An instruction whose low two bits are 11 is 32 bits long, every other one 16 bits. Compressed instructions are first expanded.
 A compressed encoding that is reserved, or that the RISC-V specification marks as a hint with a nonzero field where it
 expands to nothing useful, is decoded as follows: reserved encodings (including the all-zero parcel, ``c.addi4spn`` with a zero
-immediate, ``c.lwsp`` and ``c.ldsp`` with ``rd`` 0, ``c.jr`` with ``rs1`` 0, ``c.addiw`` with ``rd`` 0, ``c.lui`` with ``rd`` 2
-or a zero immediate, ``c.addi16sp`` with a zero immediate) are illegal. Hints (for example ``c.addi`` with ``rd`` 0, ``c.li``
+immediate, ``c.lwsp`` and ``c.ldsp`` with ``rd`` 0, ``c.jr`` with ``rs1`` 0, ``c.addiw`` with ``rd`` 0, ``c.lui`` with a
+zero immediate, ``c.addi16sp`` with a zero immediate) are illegal. Hints (for example ``c.addi`` with ``rd`` 0, ``c.li``
 with ``rd`` 0, ``c.mv`` and ``c.add`` with ``rd`` 0, ``c.slli`` with ``rd`` 0) expand normally. In RV64 ``c.slli``, ``c.srli`` and
 ``c.srai`` take a six-bit shift amount, and a zero amount expands to a shift by 0.
 
@@ -353,8 +357,8 @@ they form one of these pairs (both after expansion):
 A first instruction of one pair is never the second of another, so the pairs of a stream are found uniquely from its first
 instruction onwards. An instruction that a redirect targets is never a second, so a redirect into a pair gives the second
 instruction unfused. A fused op takes the first instruction's fields, with ``fusion``, ``second_compressed`` and
-``second_imm`` set. Its unit is JUMP for auipc/jalr and ALU otherwise. The second instruction of a pair never starts an op of
-its own.
+``second_imm`` set. Its unit is JUMP for auipc/jalr and ALU otherwise. The second instruction of a pair starts an op of
+its own only when a redirect targets it, or when it follows in a replay a line that a stream end cut between the two.
 
 Redirects and flushes
 ~~~~~~~~~~~~~~~~~~~~~
