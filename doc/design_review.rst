@@ -5,7 +5,8 @@ We worked concrete cases through the plan against its requirements and recompute
 on a case, with its fix now in the plan. DR-12 to DR-14 were found later by reading the plan and went through the same steps. DR-15 to DR-30 come from
 working cases through the new hit read and accept of the plan alone, without the RTL, at depths 8 and 16. DR-31 and DR-32
 are the two faults of release 1.0 that release 1.1 mends, and DR-33 to DR-36 come from working the resets of the ends of
-a March, and the windows at the ports, through the plan's change alone, again without the RTL.
+a March, and the windows at the ports, through the plan's change alone, again without the RTL. DR-37 is the fault of
+release 1.1 that release 1.2 mends.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +279,16 @@ a March, and the windows at the ports, through the plan's change alone, again wi
      - minor
      - The plan's Outputs in reset, Result copy and BIST and cache enable sections now give each.
      - none
+   * - DR-37
+     - A fill whose compare finds a duplicate still wrote its eight ops into the victim way, because the op-slot write
+       followed only flops. Where the victim was the matching way, the way kept the other version's tag, count and next
+       start, so a replay of a line cut after one op returned zero ops in slots 1 to 7. Elsewhere the victim's valid bit
+       was cleared and a valid line was lost (release 1.1).
+     - serious
+     - A duplicate writes neither tag nor ops. The ops are written one edge after the tag, from a staging register, so
+       the compare stays off the sixteen op-slot write enables (plan, Fill).
+     - ``test=fill_order`` (a full set whose duplicate has the matching way as its victim, and a set of eight lines whose
+       duplicate has another way as its victim), with a fault entry that lets a duplicate write its ops
 
 The bench runs are named by their plusarg, and ``make model`` runs the two Murphi models outside CI. ``test=mixed_code``,
 ``test=bist`` and ``test=flush`` cover rules of the plan that no finding changed.

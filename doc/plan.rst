@@ -410,10 +410,14 @@ Fill
 - The engine reads the set from both tag macros at an edge that no lookup uses. Stream lookups go first.
 - In the next cycle it compares the line's start PC, ASID and privilege with the eight ways and drops the line on a match, so no
   set ever holds two valid lines with one start. Otherwise it merges the new entry into the victim's 256-bit word.
-- The merged word goes to the victim's tag macro and the eight ops to the eight op-slot macros of the victim's bank at one edge,
-  and the valid bit is set at that edge. The write goes only at an edge that no lookup uses and when no accepted hit still
-  waits to read its line (DR-13). Until then the merged word waits in the fill write register.
+- The merged word goes to the victim's tag macro at an edge that no lookup uses and when no accepted hit still waits to read
+  its line (DR-13). Until then the victim word's other three entries wait in the fill write register.
+- The eight ops go to the eight op-slot macros of the victim's bank one edge later, from a staging register that takes them
+  when the tag side finishes, and the valid bit is set at that edge. A duplicate writes neither tag nor ops (DR-37).
 - The next fill reads only after the previous one has written, so a merge never starts from a stale word (DR-4).
+- The op-slot write enables reach sixteen macros in both rows, so they follow only flops. With the compare in front of them
+  they placed at -45.9 ps (run P7). No lookup reads the ops of a fill before they are written, because the tag write held the
+  port and no hit was waiting, so the first hit on the new line reads its ops two edges after the tag write.
 - The victim is an invalid way where the set has one, alternating between the two tag macros where both halves have invalid
   ways, and otherwise the pseudo-LRU way.
 

@@ -22,9 +22,8 @@ module uoc_fill_engine (
   input  logic         port_busy,         // a lookup reads the tag macros at the next edge
   input  logic         hits_pending,      // a hit waits in the lookup, the read stage or the line register's accept
   output logic         fill_read,
-  output logic         fill_write,        // tag write
-  output logic         data_write,        // op-slot write, decided from flops
-  output logic         write_valid,       // the written way is valid afterwards
+  output logic         fill_write,        // tag write, and the way is valid from the next edge
+  output logic         data_write,        // op-slot write of the line whose tag was written at the last edge
   output logic         idle,
 
   // SET READ
@@ -37,12 +36,15 @@ module uoc_fill_engine (
   output logic [5:0]   fill_set,
   output logic [2:0]   write_way,
   output logic [255:0] write_tag_word,
+  output logic [5:0]   data_set,
+  output logic [2:0]   data_way,
   output logic [511:0] write_ops
 );
 
   logic         reading;
   logic         comparing;
   logic         writing;
+  logic         sequence_idle;
   logic [1:0]   flush_history;
   logic         take_line;
   logic [38:1]  start_pc;
@@ -52,6 +54,8 @@ module uoc_fill_engine (
   logic [3:0]   next_parcel;
   logic [1:0]   set_increment;
   logic         jump;
+  logic [511:0] ops;
+  logic         data_owed;
   logic [63:0]  new_entry;
   logic [63:0]  entry [8];
   logic [7:0]   match;
@@ -59,18 +63,19 @@ module uoc_fill_engine (
   logic [2:0]   victim;
   logic [255:0] victim_word;
   logic [255:0] merged_word;
+  logic [191:0] kept_entries;
+  logic [191:0] held_entries;
   logic [255:0] held_word;
   logic         write_allowed;
   logic         write_direct;
   logic         released;
-  logic         victim_match;
 
   // LINE INTAKE
   // Lines offered at a flush edge and in the two cycles after it were built before the flush, so they are dropped.
   // line_ready stays high in those cycles, because the flush leaves the engine idle, so the buffered line is emptied
   // before the window closes. Otherwise the engine takes a line when idle or at the edge where its own line is written.
   assign released = (comparing | writing) & write_allowed;
-  assign line_ready = idle | released;
+  assign line_ready = sequence_idle | released;
   assign take_line = line_valid & line_ready & !hold & !flush & (flush_history == 2'b00);
   assign line_loaded = take_line;
 
@@ -95,7 +100,7 @@ module uoc_fill_engine (
       asid <= '0;
       priv <= '0;
       count <= '0;
-      write_ops <= '0;
+      ops <= '0;
       next_parcel <= '0;
       set_increment <= '0;
       jump <= 1'b0;
@@ -104,7 +109,7 @@ module uoc_fill_engine (
       asid <= line_asid;
       priv <= line_priv;
       count <= line_count;
-      write_ops <= line_ops;
+      ops <= line_ops;
       next_parcel <= line_next_parcel;
       set_increment <= line_set_increment;
       jump <= line_jump;
@@ -119,7 +124,8 @@ module uoc_fill_engine (
   // the way that hit.
   assign write_allowed = !port_busy & !hits_pending & !hold;
   assign fill_read = reading & !port_busy & !hold;
-  assign idle = !reading & !comparing & !writing;
+  assign sequence_idle = !reading & !comparing & !writing;
+  assign idle = sequence_idle & !data_owed;
 
   // DUPLICATE CHECK
   // No compare against the buffered line is needed. It reads the set only after this line has written, so its own
@@ -136,7 +142,6 @@ module uoc_fill_engine (
   end
 
   assign duplicate = |match;
-  assign victim_match = |(match & (8'd1 << victim));
 
   // VICTIM
   // The victim is taken when the read is granted, so that the merge below is steered from a flop. Only this engine
@@ -163,23 +168,68 @@ module uoc_fill_engine (
   // WRITE
   // A fill writes in its compare cycle when the port is free, straight from the macro read through the merge, so
   // that a line takes two tag cycles. Otherwise the merged word waits in a register until the port is free.
-  // The op-slot macros sit far from the compare, so their write follows only flops and is made in the compare
-  // cycle even for a duplicate. A duplicate writes no tag, and the victim way, whose ops are now overwritten, is
-  // marked invalid unless it is the matching way itself.
+  // A duplicate writes nothing.
   assign write_direct = comparing & !duplicate & write_allowed;
   assign fill_write = write_direct | (writing & write_allowed);
-  assign data_write = released;
-  assign write_valid = writing | !duplicate | victim_match;
   assign write_way = victim;
   assign write_tag_word = comparing ? merged_word : held_word;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_word <= '0;
-    end else if (comparing) begin
-      held_word <= merged_word;
+  // HELD WORD
+  // A fill that waits for the port keeps only the three entries beside its own, in order, since its own entry
+  // still stands in the line registers.
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      kept_entries[64 * entry +: 64] = (2'(entry) < victim[1:0]) ? victim_word[64 * entry +: 64]
+                                                                   : victim_word[64 * (entry + 1) +: 64];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_entries <= '0;
+    end else if (comparing) begin
+      held_entries <= kept_entries;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (victim[1:0] == 2'(slot)) begin
+        held_word[64 * slot +: 64] = new_entry;
+      end else if (2'(slot) < victim[1:0]) begin
+        held_word[64 * slot +: 64] = held_entries[64 * slot +: 64];
+      end else begin
+        held_word[64 * slot +: 64] = held_entries[64 * (slot - 1) +: 64];
+      end
+    end
+  end
+
+  // OP-SLOT WRITE
+  // The op-slot macros sit far from the compare, so their write goes one edge after the tag write and follows
+  // only flops. The ops move to a staging register at every release, because the next line may be taken at the
+  // same edge. No lookup reads the line in between, since the tag write held the port and no hit was waiting. A
+  // hold at that edge cancels the write together with the valid bit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_owed <= 1'b0;
+    end else begin
+      data_owed <= fill_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_ops <= '0;
+      data_set <= '0;
+      data_way <= '0;
+    end else if (released) begin
+      write_ops <= ops;
+      data_set <= fill_set;
+      data_way <= victim;
+    end
+  end
+
+  assign data_write = data_owed & !hold;
 
   // SEQUENCE
   // One flag per step instead of an encoded state, so that each keeps its name through synthesis. The next line

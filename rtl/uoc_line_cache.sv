@@ -60,7 +60,6 @@ module uoc_line_cache (
   logic         hold;
   logic [63:0][7:0] valid_bits;        // packed, so that synthesis adds no copies of the index registers
   logic         valid_pending;
-  logic         valid_pending_value;
   logic [5:0]   valid_pending_set;
   logic [2:0]   valid_pending_way;
   logic [15:0][31:0] valid_groups;     // sets 4g to 4g + 3
@@ -124,11 +123,12 @@ module uoc_line_cache (
   logic         fill_read;
   logic         fill_write;
   logic         data_write;
-  logic         write_valid;
   logic         fill_idle;
   logic [5:0]   fill_set;
   logic [2:0]   write_way;
   logic [255:0] write_tag_word;
+  logic [5:0]   data_set;
+  logic [2:0]   data_way;
   logic [511:0] write_ops;
   logic [2:0]   victim_way;
   logic         victim_taken;
@@ -146,17 +146,14 @@ module uoc_line_cache (
   // VALID BITS
   // The bit of a fill is written one edge after the fill, which keeps the fill's late decision away from the
   // 512 enables. No lookup compares in between, because the fill needed a free tag port, and the fill engine
-  // sees the pending bit at once. A duplicate fill clears the bit of the way whose ops it overwrote. A flush or
-  // hold at either edge cancels it.
+  // sees the pending bit at once. A flush or hold at either edge cancels it.
   always_ff @(posedge clk) begin
     if (reset | flush | hold) begin
       valid_pending <= 1'b0;
-      valid_pending_value <= 1'b0;
       valid_pending_set <= '0;
       valid_pending_way <= '0;
     end else begin
-      valid_pending <= data_write;
-      valid_pending_value <= write_valid;
+      valid_pending <= fill_write;
       valid_pending_set <= fill_set;
       valid_pending_way <= write_way;
     end
@@ -168,7 +165,7 @@ module uoc_line_cache (
         if (reset | flush | hold) begin
           valid_bits[s][w] <= 1'b0;
         end else if (valid_pending & (valid_pending_set == 6'(s)) & (valid_pending_way == 3'(w))) begin
-          valid_bits[s][w] <= valid_pending_value;
+          valid_bits[s][w] <= 1'b1;
         end
       end
     end
@@ -198,7 +195,7 @@ module uoc_line_cache (
     for (int c = 0; c < 3; c++) begin
       candidate_valid[c] = candidate_read[c];
       if (valid_pending & (valid_pending_set == candidate_set[c])) begin
-        candidate_valid[c][valid_pending_way] = valid_pending_value;
+        candidate_valid[c][valid_pending_way] = 1'b1;
       end
     end
   end
@@ -215,14 +212,14 @@ module uoc_line_cache (
   always_comb begin
     line_set_valid = valid_bits[line_set];
     if (valid_pending & (valid_pending_set == line_set)) begin
-      line_set_valid[valid_pending_way] = valid_pending_value;
+      line_set_valid[valid_pending_way] = 1'b1;
     end
   end
 
   always_comb begin
     fill_set_valid = fill_valid_register;
     if (valid_pending & (valid_pending_set == fill_set)) begin
-      fill_set_valid[valid_pending_way] = valid_pending_value;
+      fill_set_valid[valid_pending_way] = 1'b1;
     end
   end
 
@@ -425,7 +422,6 @@ module uoc_line_cache (
     .fill_read          (fill_read),
     .fill_write         (fill_write),
     .data_write         (data_write),
-    .write_valid        (write_valid),
     .idle               (fill_idle),
     .tag_data           (tag_data),
     .set_valid          (fill_set_valid),
@@ -434,6 +430,8 @@ module uoc_line_cache (
     .fill_set           (fill_set),
     .write_way          (write_way),
     .write_tag_word     (write_tag_word),
+    .data_set           (data_set),
+    .data_way           (data_way),
     .write_ops          (write_ops)
   );
 
@@ -511,7 +509,7 @@ module uoc_line_cache (
   assign previous_address = {previous_set, previous_way[1:0]};
   assign back_address = {back_set, back_way[1:0]};
   assign queue_address = ({hit_head[5:0], hit_head[7:6]} & {8{hits_queued}})
-                       | ({fill_set, write_way[1:0]} & {8{!hits_pending}});
+                       | ({data_set, data_way[1:0]} & {8{!hits_pending}});
   assign advance_address = dropped ? previous_address : (back_valid ? back_address : queue_address);
   assign slot_address = replay ? replay_address : advance_address;
   assign replay_banks = {read_way[2], !read_way[2]};
@@ -521,7 +519,7 @@ module uoc_line_cache (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      slot_write[i] = data_write & (write_way[2] == (i >= 8));
+      slot_write[i] = data_write & (data_way[2] == (i >= 8));
       slot_enable[i] = slot_write[i] | read_banks[i / 8];
     end
   end
