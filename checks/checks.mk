@@ -12,7 +12,7 @@ CHECKS_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The routed database with its extracted parasitics and the final netlist. A stand-in, such as the
 # placed database with placement estimates (CHECKS_SPEF empty) or the stitched netlist of the scan
 # stage, is named on make's command line and never taken by default.
-LAYOUT ?= build/eco
+LAYOUT ?= build/flow
 CHECKS_DATABASE ?= $(LAYOUT)/final.odb
 CHECKS_SPEF ?= $(LAYOUT)/final.spef
 CHECKS_NETLIST ?= $(LAYOUT)/final.v
@@ -24,7 +24,7 @@ CHECKS_MACRO_MODELS := tb/uoc_fault_pkg.sv model/macros/fakeram_256x64.sv model/
 CHECKS_CELLS := $(foreach flavour,L R SL,$(CHECKS_BUILD)/cells/asap7_$(flavour).v)
 
 .PHONY: check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
-	check-depths check-depths-seeds check-handoff-sequence checks check-cases-checks
+	check-depths check-depths-seeds check-handoff-sequence check-hold-margin checks check-cases-checks
 
 # A check passes only when its tool exited 0 and the last verdict line in its log says PASS.
 # $(1) check, $(2) log.
@@ -407,11 +407,34 @@ check-views-timing:
 	grep -v "^check-views-timing: " $$log
 	$(call checks_verdict,check-views-timing,$$log)
 
+# HOLD MARGIN
+# Every path inside the block needs 6 ps of hold at FF in every mode, the margin that flat timing at
+# the top takes from a block. The script lists each endpoint under it, and the check fails on any.
+check-hold-margin:
+	@mkdir -p $(CHECKS_WORK)
+	missed=0
+	for mode in func shift bist; do
+		log=$(CHECKS_WORK)/hold_margin_$$mode.log
+		list=$(CHECKS_WORK)/hold_margin_$$mode.txt
+		rm -f $$list
+		ECO_DATABASE=$(CHECKS_DATABASE) ECO_SPEF=$(CHECKS_SPEF) ECO_MODE=$$mode ECO_LIST=$$list \
+			$(CHECKS_OPENROAD) flow/eco_hold.tcl > $$log 2>&1 || { tail -n 20 $$log; echo "check-hold-margin: FAIL cannot run, see $$log"; exit 1; }
+		grep "^eco hold $$mode:" $$log || { echo "check-hold-margin: FAIL no report line in $$log"; exit 1; }
+		[ -f $$list ] || { echo "check-hold-margin: FAIL no endpoint list from $$log"; exit 1; }
+		missed=$$((missed + $$(wc -l < $$list)))
+	done
+	if [ $$missed -eq 0 ]; then
+		echo "check-hold-margin: PASS no endpoint under 6 ps at FF in any mode ($(CHECKS_DATABASE))"
+	else
+		echo "check-hold-margin: FAIL $$missed endpoints under 6 ps at FF ($(CHECKS_DATABASE))"
+		exit 1
+	fi
+
 # ALL CHECKS
 # Every check runs, and the target fails if any of them did. The hand-off sequence is judged on the log
 # of check-march, so on the netlist under check.
 CHECKS_ALL := check-sram-pins check-slvt check-scan-chains check-scan-shift check-reset-state check-march \
-	check-depths check-handoff-sequence check-views-timing
+	check-depths check-handoff-sequence check-views-timing check-hold-margin
 
 checks:
 	@failed=0

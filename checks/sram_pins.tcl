@@ -19,14 +19,21 @@ source flow/setup.tcl
 load_libraries
 set_thread_count 2
 read_db $database
-read_constraints flow/constraints/uoc_func.sdc
+# CLOCKS
+# A routed database is timed as the flow times it after the clock tree, with propagated clocks, so
+# each macro's own clock buffer and the derate on the clock paths count, and the port budgets take
+# the mean clock arrival. The placed stand-in has no tree, so its clocks stay ideal.
 if {$spef ne ""} {
     read_spef -corner ss $spef
-    set parasitics "extracted $spef"
+    set ::clock_tree_built 1
+    read_constraints flow/constraints/uoc_func.sdc
+    set_propagated_clock [all_clocks]
+    set parasitics "extracted $spef, propagated clocks"
 } else {
+    read_constraints flow/constraints/uoc_func.sdc
     load_parasitics
     estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set parasitics "placement estimate, ideal clocks"
 }
 
 # A test case may damage the timing here, to show that the check fails on it.
