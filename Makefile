@@ -16,9 +16,9 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 # LAYOUT
-# Release 1.1 is layout R8, the ECO of layout R7, in build/eco. The views, the port tables and the
-# own checks read it there. The main flow in build/flow still builds a layout of its own from the RTL.
-LAYOUT ?= build/eco
+# The flow builds the layout from the RTL in build/flow. The views, the port tables and the own
+# checks read it there.
+LAYOUT ?= build/flow
 VIEWS_INPUT := $(LAYOUT)
 
 -include flow/flow.mk
@@ -46,8 +46,6 @@ release-1.0:
 release-1.0-signoff: release-1.0
 	cd $(RELEASE_1_0_TREE) && signoff run signoff/uoc.toml --release -j 12
 
--include flow/eco.mk
-
 # HAND-OFF TABLES
 # The pin and port tables of the hand-off note's Integration section.
 .PHONY: port-summary
@@ -55,21 +53,19 @@ port-summary:
 	python3 flow/port_summary.py build/views/uoc_SS.lib build/views/uoc_FF.lib --def $(LAYOUT)/final.def
 
 # SIGN-OFF
-# The whole run from a clean checkout: layout R7 from its release commit, the ECO of release 1.1 on
-# it, the hand-off views, the sign-off command in every mode, and the project's own checks. The own
-# checks run whatever the command's verdict, and make then fails if the command failed.
+# The whole run from a clean checkout: the flow to GDS, the hand-off views, the sign-off command in
+# every mode, and the project's own checks. The own checks run whatever the command's verdict, and
+# make then fails if the command failed.
 .PHONY: signoff
 # A recorded run passes SIGNOFF_FLAGS="--record -j 12".
 SIGNOFF_FLAGS ?=
 signoff:
 	set -e
-	$(MAKE) release-1.0
-	$(MAKE) eco-final
+	$(MAKE) final
 	$(MAKE) views
 	status=0
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?
 	$(MAKE) checks || status=1
-	$(MAKE) check-hold-margin || status=1
 	exit $$status
 
 # CI

@@ -56,12 +56,13 @@ set_global_routing_layer_adjustment M3-[lindex $signal_layers end] 0.10
 # REPAIR
 # Slew, setup and hold are repaired on the extracted wires. A net that repair creates or changes
 # has no extraction yet and is taken as a wire of no length until the next stage extracts again.
-# The margins are 0, since extraction leaves no estimate to cover, and every added cell risks the
-# routed neighbours below.
+# The setup margin is 0, since extraction leaves no estimate to cover, and every added cell risks
+# the routed neighbours below. Hold keeps 6 ps inside the block, the margin that flat timing at the
+# top takes from a block.
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 6
 
 # SLEW AT EACH CORNER
 # repair_design judges a net that it changes without wires, and R6 kept a placement buffer, a BUFx10

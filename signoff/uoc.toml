@@ -3,42 +3,15 @@ design = "design.json"
 # The equivalence and gate-level checks of 73,000 cells outlast the default time-outs.
 patience = 4
 
-# A run on an earlier stage's database of the ECO (-D stage=functional) judges the netlist checks
-# before the ECO ends. Only the final database is sign-off.
+# A run on an earlier stage's database (-D stage=global_route) judges the netlist checks before
+# routing ends. Only the final database is sign-off.
 [vars]
 stage = "final"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/eco/$stage.odb"
-gds = "build/eco/final.gds"
-
-# RELEASE 1.1
-# Layout R8 is layout R7 of release 1.0 with the ECO of release 1.1, and keeps R7's ports, pins,
-# outline, placement and clock tree.
-[frozen]
-start = "build/release-1.0/build/flow/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The gates that the ECO's sweep removed, as the frozen check lists them: the old cones of the 42
-# changed endpoints and the buffers that fed only them. No start cell moved.
-except = [
-    "_069141_", "_073861_", "_073865_", "_073866_", "_073868_", "_073870_", "_073871_", "_073873_",
-    "_073875_", "_073877_", "_073878_", "_073879_", "_073881_", "_073882_", "_073884_", "_073885_",
-    "_073886_", "_073888_", "_073889_", "_073890_", "_073892_", "_073893_", "_073894_", "_073896_",
-    "_073897_", "_073899_", "_073900_", "_073901_", "_073903_", "_073904_", "_073905_", "_073907_",
-    "_073908_", "_073909_", "_073911_", "_073912_", "_073913_", "_073915_", "_073916_", "_073917_",
-    "_073919_", "_073920_", "_073921_", "_073923_", "_073924_", "_073926_", "_073927_", "_074039_",
-    "_074044_", "_074047_", "_074048_", "_074050_", "_074052_", "_074053_", "_074055_", "_074056_",
-    "_074057_", "_074059_", "_074060_", "_074061_", "_074063_", "_074064_", "_074065_", "_074067_",
-    "_074068_", "_074069_", "_074071_", "_074072_", "_074073_", "_074075_", "_074076_", "_074077_",
-    "_074079_", "_074080_", "_074081_", "_074083_", "_074084_", "_074085_", "_074087_", "_074088_",
-    "_074089_", "_074091_", "_074092_", "_074093_", "_074095_", "_074096_", "_074097_", "_074099_",
-    "_074100_", "_074101_", "_074103_", "_074104_", "_074105_", "_074107_", "_074108_", "_074109_",
-    "_074111_", "_074112_", "_074113_", "_132252_", "_132253_", "_132254_", "_132256_", "_132257_",
-    "_132259_", "_132289_", "_132290_", "_132292_", "_132293_", "_132294_", "place4029", "place9189",
-    "place9430",
-]
-reason = "the functional ECO of release 1.1 replaces the fan-in cones of 42 endpoints, and the old cones' gates, 113 of them, drive nothing once the new cones take their pins"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
