@@ -379,6 +379,26 @@ area without macros.
      - not routed
      - none
      - B3, outputs in reset and the result copy after a ring reset
+   * - P7
+     - c334539 with the op-slot write gated by the compare
+     - placement
+     - -47.2
+     - -332
+     - +8.7
+     - not routed
+     - not routed
+     - 8,371
+     - P7 and B4, the form of the duplicate fill's write
+   * - B4
+     - c334539 with the ops taken one edge later
+     - bench
+     - none
+     - none
+     - none
+     - not routed
+     - not routed
+     - none
+     - P7 and B4, the form of the duplicate fill's write
 
 Hand-off views of earlier layouts
 ---------------------------------
