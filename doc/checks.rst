@@ -1,10 +1,10 @@
 Sign-off checks of libreville-uoc
 =================================
 
-The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Eight targets of the
+The sign-off command (``signoff run signoff/uoc.toml``) judges most of what the block must meet. Nine targets of the
 plan and the hand-off are outside it: the setup margin at the SRAM pins, the SLVT share, the shape of the scan chains, a scan
-shift, the four-state reset state, the March C- cycle count on a netlist, six ops a cycle at every queue depth, and the BIST
-packet sequence that the hand-off note gives. We check these
+shift, the four-state reset state, the March C- cycle count on a netlist, six ops a cycle at every queue depth, the BIST
+packet sequence that the hand-off note gives, and 6 ps of hold inside the block. We check these
 with our own scripts in ``checks/``, each a make target that prints one verdict line, ``check-NAME: PASS ...`` or
 ``check-NAME: FAIL ...``, and exits non-zero on a miss. A check that cannot run fails with ``FAIL cannot run``: a missing
 database or netlist, a tool that stops, a log without its verdict line or a line the netlist reader does not know is never
@@ -23,21 +23,18 @@ The checks read the files that the flow leaves at its end, and each verdict line
      - default
      - stand-in, named on the command line
    * - database and parasitics
-     - ``build/eco/final.odb`` with ``build/eco/final.spef``, layout R8 (``LAYOUT`` names another folder)
+     - ``build/flow/final.odb`` with ``build/flow/final.spef`` (``LAYOUT`` names another folder)
      - ``build/flow/place.odb`` with ``CHECKS_SPEF`` empty, for placement estimates
    * - netlist
-     - ``build/eco/final.v``
+     - ``build/flow/final.v``
      - ``build/flow/scan.v``, the stitched netlist of the scan stage
 
-``make check-hold-margin`` runs after ``make checks`` in ``make signoff``. It times the final database on its SPEF at FF
-in each mode, one session a mode, with paths from input ports and to output ports left out, and fails on any endpoint with
-under 6 ps of hold. On R7's final database it failed with 24 endpoints over the three modes (12 pins, worst +2.53 ps).
 
 A missing default file fails the check. A stand-in is used only when named. The depth check reads the RTL and the bench
 instead, and builds what it runs under ``build/checks/depths/`` (``CHECKS_DEPTHS_BUILD`` names another folder).
 
 The variables ``CHECKS_DATABASE``, ``CHECKS_SPEF`` and ``CHECKS_NETLIST`` name other files. ``make checks`` runs all
-eight and reports how many missed. The sequence check reads the log that ``check-march`` leaves on the final netlist. ``make check-cases-checks`` runs every check on its bad input, as described below.
+ten and reports how many missed. The sequence check reads the log that ``check-march`` leaves on the final netlist. ``make check-cases-checks`` runs every check on its bad input, as described below.
 
 The simulations use the kit's cell models. The kit models only the RVT cells, so ``checks.mk`` makes a copy for each
 flavour (L, R and SL) under ``build/checks/cells/``, with the cell names changed and a 10 ps clock-to-output delay on
@@ -84,13 +81,19 @@ Checks
      - RTL, bench
      - 6.00 ops a cycle
      - the bench's ``workload`` and ``redirects`` runs in Verilator at ``QUEUE_DEPTH`` 8, 9, 12 and 16
+   * - ``check-hold-margin``
+     - database, parasitics, the three modes' constraints
+     - 6 ps
+     - hold slack at FF of every path inside the block, one session a mode
 
 SRAM pins
 ~~~~~~~~~
 
-The script ``checks/sram_pins.tcl`` loads the libraries and corners as ``flow/setup.tcl`` does, reads the database and
-the functional constraints (strictly, so a name that matches nothing stops it), and reads the SPEF at SS when the final
-files exist. Otherwise it estimates parasitics from placement. It then finds every signal pin of the ``fakeram_256x64``
+The script ``checks/sram_pins.tcl`` loads the libraries and corners as ``flow/setup.tcl`` does, reads the database,
+the SPEF at SS and the functional constraints (strictly, so a name that matches nothing stops it), and propagates the
+clocks, as the flow's stages do after the clock tree. Each macro's own clock buffer, the insertion delay and the derate on
+the clock paths then count, and the port budgets take the mean clock arrival. The placed stand-in has no SPEF and no tree,
+so there the script estimates parasitics from placement and keeps the clocks ideal. It then finds every signal pin of the ``fakeram_256x64``
 and ``fakeram7_64x256`` instances, 1,712 inputs and 1,536 outputs.
 
 - An input pin is an endpoint, so one search at SS returns the worst path to each.
@@ -223,6 +226,15 @@ first step must appear once, and steps 1 to 4 for each BIST run to the end of th
 
 Its bad input, ``tests/cases/checks/handoff_start_without_cache.rst``, starts the BIST with a write that the interface note
 allows and the bench does not send, and fails at packet 3.
+
+Hold margin
+~~~~~~~~~~~
+
+``make check-hold-margin`` runs ``flow/eco_hold.tcl`` on the final database and its SPEF, one session a mode, with the
+mode's constraints and propagated clocks. Paths from input ports and to output ports keep the budgets of the constraints
+and are left out. The script lists every other endpoint with under 6 ps of hold at FF, and the check fails on any. Flat
+timing of the chip reads hold inside a block a few picoseconds worse than the block alone, which the margin covers. On R7's
+final database the check failed with 24 endpoints over the three modes (12 pins, worst +2.53 ps, record S14).
 
 Bad inputs
 ----------

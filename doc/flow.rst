@@ -294,8 +294,9 @@ limit on a net that the estimates had kept under it.
 - ``route_extract.tcl`` extracts the routed database with the kit's rules and writes only the SPEF, since extraction
   drops the router's patches from the database in memory.
 - ``route_repair.tcl`` reads the routed database as written, reads that SPEF into SS and FF, and runs ``repair_design``
-  with a 10% slew margin and setup and hold repair to 0 ps. Extraction leaves no estimate to cover, and each added cell
-  disturbs the routed cells beside it.
+  with a 10% slew margin, setup repair to 0 ps and hold repair to 6 ps. Extraction leaves no estimate to cover, and each
+  added cell disturbs the routed cells beside it. The 6 ps of hold is the margin that ``check-hold-margin`` asks inside the
+  block, which flat timing of the chip takes from it.
 - ``repair_design`` judges each net on its own wire estimate, not on the SPEF, so it cannot see a net that the routed wire
   puts over the slew limit. After the repairs the stage therefore asks the timer, which reads the SPEF, for every pin over
   0.30 ns at SS or FF, and moves the half of each such net's loads farthest from its driver to a new BUFx6f at their
@@ -373,9 +374,12 @@ Fill and outputs
 Functional ECO of release 1.1
 -----------------------------
 
-Release 1.1 changes the RTL in three places (plan, Outputs in reset and Result copy), and we make the change on the
-database of R7 rather than by a new implementation. ``make release-1.0`` rebuilds R7 from commit 8f13b75 in a worktree of
-its own, and ``make eco-final`` runs the stages below in ``build/eco``. ``make signoff`` runs both before the views.
+Release 1.1 changed the RTL in three places (plan, Outputs in reset and Result copy), and we made the change on the
+database of R7 rather than by a new implementation (layout R8, records R8 and S14). Release 1.2 is a new layout from the
+RTL, so the ECO is no longer part of the build. Its scripts stay in ``flow/`` (``eco.mk``, ``eco_cones.py``,
+``functional_eco.tcl``, ``eco_extract.tcl`` and ``eco_hold.tcl``, which ``check-hold-margin`` still runs) and work as
+described here at commit 425c593, where ``make release-1.0`` rebuilds R7 from commit 8f13b75 in a worktree of its own and
+``make eco-final`` runs the stages below in ``build/eco``.
 
 .. list-table::
    :header-rows: 1
