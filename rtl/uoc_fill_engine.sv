@@ -206,8 +206,7 @@ module uoc_fill_engine (
 
   // OP-SLOT WRITE
   // The op-slot macros sit far from the compare, so their write goes one edge after the tag write and follows
-  // only flops. The ops move to a staging register at every release, because the next line may be taken at the
-  // same edge. No lookup reads the line in between, since the tag write held the port and no hit was waiting. A
+  // only flops. No lookup reads the line in between, since the tag write held the port and no hit was waiting. A
   // hold at that edge cancels the write together with the valid bit.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -217,16 +216,14 @@ module uoc_fill_engine (
     end
   end
 
+  // STAGING REGISTER
+  // The next line may be taken at the edge of the tag write, so the write uses a copy of the line's ops, set and
+  // way from one edge earlier. The copy loads at every edge without an enable, which keeps it off the release
+  // decision that already enables the 1,100 flops of the line registers, and it needs no reset of its own.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_ops <= '0;
-      data_set <= '0;
-      data_way <= '0;
-    end else if (released) begin
-      write_ops <= ops;
-      data_set <= fill_set;
-      data_way <= victim;
-    end
+    write_ops <= ops;
+    data_set <= fill_set;
+    data_way <= victim;
   end
 
   assign data_write = data_owed & !hold;
