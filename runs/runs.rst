@@ -388,7 +388,7 @@ area without macros.
      - not routed
      - not routed
      - 8,371
-     - P7 and B4, the form of the duplicate fill's write
+     - P7, B4 and P8, the form of the duplicate fill's write
    * - B4
      - c334539 with the ops taken one edge later
      - bench
@@ -398,7 +398,17 @@ area without macros.
      - not routed
      - not routed
      - none
-     - P7 and B4, the form of the duplicate fill's write
+     - P7, B4 and P8, the form of the duplicate fill's write
+   * - P8
+     - 669bce3
+     - clock tree (stopped)
+     - -97.4
+     - -23,521
+     - +12.8
+     - not routed
+     - not routed
+     - 8,670
+     - P7, B4 and P8, the form of the duplicate fill's write
 
 Hand-off views of earlier layouts
 ---------------------------------
