@@ -24,7 +24,7 @@ MODEL_FAULTS := \
 	pipeline_duplicate_fill:data \
 	pipeline_stale_merge:data \
 	pipeline_fill_ignores_waiting_hit:ownership \
-	pipeline_fill_ignores_compare:data \
+	pipeline_fill_ignores_compare:ownership \
 	pipeline_bist_early:ownership \
 	pipeline_flush_write_race:data \
 	pipeline_flush_keeps_fill:data \

@@ -52,6 +52,12 @@ type
     way: Way;
   end;
 
+  OpWrite: record
+    owed: boolean;
+    line: Line;
+    way: Way;
+  end;
+
   FillState: enum { FILL_IDLE, FILL_WAITING, FILL_READING, FILL_MERGED };
   BistState: enum { BIST_OFF, BIST_HOLD, BIST_RUN, BIST_DONE };
 
@@ -69,6 +75,8 @@ var
   buffer: Line;
   fill_victim: Way;
   fill_word: Word;
+  staged: OpWrite;
+  valid_pending: boolean;
   flushed: boolean;
 
   -- HIT PATH
@@ -169,6 +177,14 @@ begin
   undefine fill_word;
 end;
 
+procedure clear_staged();
+begin
+  staged.owed := false;
+  undefine staged.line;
+  undefine staged.way;
+  valid_pending := false;
+end;
+
 procedure clear_lookup(var stage: Lookup);
 begin
   stage.valid := false;
@@ -207,6 +223,7 @@ begin
   undefine tag_out;
   undefine data_out;
   clear_fill();
+  clear_staged();
   flushed := false;
   clear_lookup(start);
   clear_lookup(compare);
@@ -262,6 +279,7 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     hit_path_busy: boolean;
     fill_read_drive: boolean;
     fill_write_drive: boolean;
+    data_write_drive: boolean;
     bist_drive: boolean;
     line_ready: boolean;
     tag_owners: 0..4;
@@ -353,10 +371,11 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     end;
 
     -- FILL ENGINE PORTS
-    -- A fill writes in its compare cycle when it may, or else from the fill
-    -- write register. The write also waits for a hit in cycle 1, since that
-    -- hit is accepted at the same edge and reads its way one edge later, and
-    -- for a dropped or backed-up line, which is read again later.
+    -- A fill writes its tag word in its compare cycle when it may, or else
+    -- from the fill write register. The write also waits for a hit in cycle
+    -- 1, since that hit is accepted at the same edge and reads its way at the
+    -- edge of the op write, and for a dropped or backed-up line, which is
+    -- read again later. A duplicate writes nothing.
     hit_path_busy := compare.valid | access.valid | transfer.valid | dropped | back.valid;
     fill_read_drive := fill_state = FILL_WAITING & !lookup_drive;
     fill_write_drive := (fill_state = FILL_MERGED | fill_state = FILL_READING & !match)
@@ -370,6 +389,8 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
       write_word := fill_word;
       write_way := fill_victim;
     end;
+    -- The hold cancels an owed op write with its valid bit.
+    data_write_drive := staged.owed & bist = BIST_OFF;
     bist_drive := bist = BIST_RUN;
     line_ready := fill_state = FILL_IDLE | fill_write_drive | fill_state = FILL_READING & match;
 
@@ -378,13 +399,14 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     assert tag_owners <= 1 "ownership: two owners of the tag macro port";
 
     data_owners := one(access_reads) + one(back_reads) + one(transfer_rereads) + one(dropped)
-                   + one(fill_write_drive) + one(bist_drive);
+                   + one(data_write_drive) + one(bist_drive);
     assert data_owners <= 1 "ownership: two owners of the data macro port";
 
     assert !fill_write_drive | !(access.valid | transfer.valid | dropped | back.valid)
       "ownership: the fill writes while an accepted hit waits to read its line";
 
-    cache_idle := !access.valid & !transfer.valid & !dropped & !back.valid & fill_state = FILL_IDLE;
+    cache_idle := !access.valid & !transfer.valid & !dropped & !back.valid & fill_state = FILL_IDLE
+                  & !staged.owed;
 
     -- REACH
     -- Rumur fails a cover that is never met. A line is dropped only behind
@@ -401,6 +423,11 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     cover LINES < 3 | (dropped | back.valid) & (fill_state = FILL_MERGED | fill_state = FILL_READING & !match)
       "a fill waits for a dropped line";
     cover LINES < 3 | takes & !load "the line register takes a line while rename stalls";
+    cover data_write_drive & fill_read_drive "the next fill reads at the edge of an op write";
+    cover data_write_drive & lookup_drive & same_key(lookup_key, staged.line.key)
+      "a lookup reads the tag word of a line whose ops are written at the same edge";
+    cover staged.owed & !valid_pending "a flush at the tag write leaves the ops without their valid bit";
+    cover BIST_REQUESTS < 1 | staged.owed & bist = BIST_HOLD "the hold cancels an op write";
 
     -- EDGE: LINE REGISTER AND QUEUE
     -- The queue takes what the bundle leaves, up to its depth, and the line
@@ -447,8 +474,12 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     end;
     if fill_write_drive then
       tag := write_word;
-      data[write_way] := buffer;
-      valid[write_way] := true;
+    end;
+    if data_write_drive then
+      data[staged.way] := staged.line;
+      if valid_pending then
+        valid[staged.way] := true;
+      end;
     end;
     if bist_drive then
       undefine tag;
@@ -506,6 +537,15 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     clear_lookup(start);
 
     -- EDGE: FILL ENGINE
+    -- The staging register takes the ops at the tag write, since the engine
+    -- may take the next line into the buffer at the same edge.
+    clear_staged();
+    if fill_write_drive then
+      staged.owed := true;
+      staged.line := buffer;
+      staged.way := write_way;
+      valid_pending := true;
+    end;
     switch fill_state
     case FILL_WAITING:
       if fill_read_drive then
@@ -594,6 +634,12 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
         if fill_state != FILL_IDLE then
           buffer.stale := true;
         end;
+        -- An owed op write still goes at the next edge, as in the design,
+        -- which cancels only its valid bit.
+        if staged.owed then
+          staged.line.stale := true;
+        end;
+        valid_pending := false;
         clear_valid();
         clear_fill();
         flushed := true;
@@ -638,4 +684,4 @@ invariant "order: the hit path loses a line of the stream"
 -- reached with none left.
 liveness "deadlock: the hit path, the fill and BIST finish"
   !start.valid & !compare.valid & !access.valid & !transfer.valid & !dropped & !back.valid
-  & held = 0 & !output_valid & fill_state = FILL_IDLE & bist = BIST_OFF;
+  & held = 0 & !output_valid & fill_state = FILL_IDLE & !staged.owed & bist = BIST_OFF;
