@@ -472,8 +472,13 @@ ruleset redirect: KeyIndex; flush: boolean; offer: KeyIndex; ready: boolean; req
     else
       undefine read_line;
     end;
+    -- The victim's valid bit and old ops are undefined from the tag write to
+    -- the op write. No decision may use them in between, and Rumur stops on
+    -- any read of an undefined value.
     if fill_write_drive then
       tag := write_word;
+      undefine valid[write_way];
+      undefine data[write_way];
     end;
     if data_write_drive then
       data[staged.way] := staged.line;
