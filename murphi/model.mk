@@ -22,6 +22,9 @@ MODEL_FAULTS := \
 	messages_reset_reruns:order \
 	messages_reset_hangs:deadlock \
 	pipeline_duplicate_fill:data \
+	pipeline_duplicate_writes_ops:data \
+	pipeline_ops_from_buffer:data \
+	pipeline_pending_from_flop:ownership \
 	pipeline_stale_merge:data \
 	pipeline_fill_ignores_waiting_hit:ownership \
 	pipeline_fill_ignores_compare:ownership \
