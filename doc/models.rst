@@ -163,7 +163,8 @@ eight ops and bundles of up to six.
      - the output register holds a bundle (``uop_valid[0]``)
      - output stage
    * - ``tag``, ``valid``, ``data``
-     - tag word of the set, valid bits, op slots of each way
+     - tag word of the set, valid bits, op slots of each way. The victim's valid bit and op slots are undefined from its
+       tag write to its op write.
      - macros and flops
    * - ``recent``
      - the way used last, the replacement state of a two-way set
@@ -174,6 +175,13 @@ eight ops and bundles of up to six.
    * - ``fill_victim``, ``fill_word``
      - victim and fill write register
      - fill engine
+   * - ``staged``
+     - staging register, the line and way whose ops go to the op slots at the next edge (``data_owed``, ``write_ops``,
+       ``data_way``), undefined when no op write is owed
+     - fill engine
+   * - ``valid_pending``
+     - the owed op write sets its way's valid bit
+     - line cache
    * - ``flushed``
      - a flush was sampled at the last edge
      - fill engine
@@ -209,17 +217,23 @@ too late in the cycle. It then applies the edge.
 - In the cycle after a drop the line register is offered no line. The read stage reads the dropped line again from
   ``previous`` and moves the line that the macros show, read at the edge of the drop, into ``back``.
 - The fill engine reads the set at an edge that no lookup uses. In the next cycle it compares the line with both ways and
-  drops it on a match. Otherwise it merges the entry into the victim's word and writes tag word and ops at that edge, or
-  later from the fill write register. The write goes only at an edge that no lookup uses and while no hit is pending: a
-  lookup in cycles 1 to 3, a dropped line or a line in the back register. The engine takes a new line when idle, at the edge
-  of its write, or when its line is dropped.
+  drops it on a match, and a dropped duplicate writes nothing. Otherwise it merges the entry into the victim's word and
+  writes the tag word at that edge, or later from the fill write register. The tag write goes only at an edge that no
+  lookup uses and while no hit is pending, which means a lookup in cycles 1 to 3, a dropped line or a line in the back
+  register.
+- At the tag write the staging register takes the line and the victim way. At the next edge the line's ops go to the
+  victim way and its valid bit is set. The hold cancels this op write with its valid bit. A flush at the tag write cancels
+  only the valid bit, and the ops still reach the way, which stays invalid.
+- The engine takes a new line when idle, at the edge of its tag write, or when its line is dropped. The next fill can
+  therefore read the set at the edge of the op write.
 - The victim is an invalid way, or else the way not used last. Accepted hits and fills update the replacement state.
 - A redirect empties cycles 0 to 3, the dropped flag, the back register, the line register, the queue and the output
   register, and registers its target. With a flush it also clears the valid bits, cancels the buffered line and the fill, and
   marks every held line as decoded before the flush.
-- The BIST request raises the hold at the next edge. The hold makes lookups miss, cancels the buffered line and the fill,
-  and keeps the valid bits clear. The controller takes the macros when cycles 2 and 3 are empty, no line is dropped or
-  waits in the back register, and the engine is idle. It tests for one cycle and releases the hold once the request falls.
+- The BIST request raises the hold at the next edge. The hold makes lookups miss, cancels the buffered line, the fill and
+  an owed op write, and keeps the valid bits clear. The controller takes the macros when cycles 2 and 3 are empty, no line
+  is dropped or waits in the back register, and the engine is idle with no op write owed. It tests for one cycle and
+  releases the hold once the request falls.
 
 .. list-table::
    :header-rows: 1
@@ -228,14 +242,15 @@ too late in the cycle. It then applies the edge.
    * - check
      - holds that
    * - ownership
-     - At each edge at most one of the lookup, the fill read, the fill write and BIST uses the tag macro port, and at most
-       one of the line reads (cycle 2, the line read again at once, the back register and the dropped line), the fill write
-       and BIST uses the op-slot port. The fill never writes while a hit waits in cycle 2 or 3, is dropped or waits in the
-       back register (design review DR-13 and DR-15). BIST never owns the macros while any of these holds a hit (DR-14 and
-       DR-17).
+     - At each edge at most one of the lookup, the fill read, the fill's tag write and BIST uses the tag macro port, and at
+       most one of the line reads (cycle 2, the line read again at once, the back register and the dropped line), the fill's
+       op write and BIST uses the op-slot port. The fill never writes its tag word while a hit waits in cycle 2 or 3, is
+       dropped or waits in the back register (design review DR-13 and DR-15). BIST never owns the macros while any of these
+       holds a hit (DR-14 and DR-17).
    * - data
      - At most one way hits (design review DR-3). The line taken by the line register is the line of the hit's exact key,
-       read by a macro, and decoded after the last flush.
+       read by a macro, and decoded after the last flush. No decision reads the victim's valid bit between its tag write
+       and its op write.
    * - order
      - Lines reach the line register in stream order from the redirect target, each once, and none after the line that ends
        the stream. The line register takes a line only at an edge where everything it holds leaves into the bundle and the
@@ -243,7 +258,7 @@ too late in the cycle. It then applies the edge.
        the hit path lost no line on the way.
    * - deadlock
      - From every state a state can be reached where the hit path, the read stage, the line register, the queue and the
-       output register are empty, the fill engine is idle and BIST is off.
+       output register are empty, the fill engine is idle with no op write owed, and BIST is off.
 
 The model counts ops and does not name them. The queue and the output stage keep ops in order by construction, so an op can
 be lost or repeated only where the line register takes a line over ops it still holds, takes a line twice, or takes one out
@@ -280,9 +295,20 @@ runs therefore reach different cases.
 
 Cover statements in the model name each of these cases, and Rumur fails a run that never meets a cover. A cover that a run
 is too small for, or that needs a second redirect or a BIST request that the run does not have, is met by its size term.
-Without those terms the small run fails with all eight covers unmet (242,594 states, 8 errors). ``make model`` makes the
-deep and stream runs from ``murphi/pipeline.m`` by changing only the sizes. The small run never fills cycles 1 to 3 and the
-line register at once, and the deep run is the least that does.
+Without those terms the small run fails with the eight covers of drops and of a take while rename stalls unmet (308,622
+states, 8 errors). ``make model`` makes the deep and stream runs from ``murphi/pipeline.m`` by changing only the sizes. The
+small run never fills cycles 1 to 3 and the line register at once, and the deep run is the least that does.
+
+Four more covers name the cases of the fill's op write.
+
+- The next fill reads the set at the edge of an op write.
+- A lookup reads the tag word of a line whose ops are written at the same edge.
+- A flush at the tag write leaves the ops without their valid bit.
+- The hold cancels an op write.
+
+Every run meets the first three, and the stream run, which has no BIST request, meets the last by its size term. With the
+ops written at the tag edge, as in release 1.1, the small run has the 242,594 states of the model before the staging
+register and leaves all four unmet.
 
 Results
 -------
@@ -304,28 +330,29 @@ run to run.
      - 1 set, 2 ways, 2 line starts, 6 ops, 2 ASIDs, 2 privileges, 3 redirects, 1 BIST request, 1 core reset
      - 1,274,838
      - 4,588,827
-     - 11 s
+     - 12 s
    * - pipeline
      - 1 set, 2 ways, 2 lines, 1 ASID, 2 privileges, 3 redirects, 1 BIST request
-     - 242,594
-     - 7,100,413
-     - 63 s
+     - 308,622
+     - 8,439,813
+     - 84 s
    * - pipeline, deep
      - 1 set, 4 ways, 4 lines, 1 ASID, 1 privilege, 2 redirects, 1 BIST request
-     - 2,068,461
-     - 27,331,551
-     - 322 s
+     - 2,590,642
+     - 32,111,107
+     - 438 s
    * - pipeline, stream
      - 1 set, 5 ways, 5 lines, 1 ASID, 1 privilege, 1 redirect, no BIST request
-     - 904,835
-     - 4,954,010
-     - 92 s
+     - 1,175,218
+     - 5,632,285
+     - 136 s
 
 Every pipeline run has a queue depth of 8, lines of one to eight ops and bundles of up to six. No run found an error, and
 every cover was met. The rules fired include the rule that chooses a line's op count.
 
 Most of a pipeline run's time goes to Rumur's proof of the deadlock property, which runs on one thread after the search.
-The deep run searched for 115 s and spent the remaining 207 s on that proof. The time-out of each run is 600 s.
+The deep run searched for 163 s and spent the remaining 275 s on that proof. The time-out of each run is 600 s, and the
+deep run stays 162 s inside it, more than the fifth by which times vary.
 
 - The deep run was cut down to stay inside the time-out before the early accept. With one privilege and three redirects it
   explored 2,584,828 states in 700 s without an error, and with both privileges and three redirects it had passed 13.4
@@ -335,8 +362,36 @@ The deep run searched for 115 s and spent the remaining 207 s on that proof. The
   proof, too near the time-out to keep. It therefore has no BIST request, and a BIST start that waits for a dropped line is
   left to the deep run.
 
-``make model-faults`` runs the 23 cases in 72 s with four compile jobs (``make -j4``). Every case gives its counterexample
-within a minute. ``pipeline_stale_merge`` is the slowest, at 28 s to 50 s over our runs.
+The op write one edge after the tag write adds a cycle after every tag write, in which the line waits in the staging
+register. Kept as the design holds them, the victim's valid bit and old ops split that cycle's states by values that no
+decision reads. Undefining them removes between half and three quarters of the states that the staging register added, and
+every run ends a quarter or so above its count before the change. The table gives the three pipeline runs as they were
+before the staging register, with it and the dead values kept, and as committed, each made with ``make model`` on the same
+shared machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - run
+     - ops at the tag write
+     - staged, dead values kept
+     - staged, dead values undefined
+   * - pipeline
+     - 242,594 states, 70 s
+     - 485,946 states, 110 s
+     - 308,622 states, 84 s
+   * - pipeline, deep
+     - 2,068,461 states, 346 s
+     - 3,264,065 states, 481 s
+     - 2,590,642 states, 438 s
+   * - pipeline, stream
+     - 904,835 states, 100 s
+     - 1,458,532 states, 174 s
+     - 1,175,218 states, 136 s
+
+``make model-faults`` runs the 26 cases in 96 s with four compile jobs (``make -j4``). Every case gives its counterexample
+within a minute. ``pipeline_stale_merge`` is the slowest, at 28 s to 52 s over our runs.
 
 Counterexamples on the naive rules
 ----------------------------------
@@ -391,6 +446,21 @@ each with one privilege and one redirect.
      - the build path offers a line that is already cached, the fill writes it to the other way, and a lookup hits both
        ways (data)
      - ``test=fill_order``
+   * - ``pipeline_duplicate_writes_ops``
+     - a duplicate still writes its ops into the victim way one edge after its compare, and leaves the way's valid bit
+       (DR-37)
+     - the set holds line 0 of both privileges, the user line is offered again, and its ops go into the way of the
+       supervisor line, whose next lookup returns them (data)
+     - ``test=fill_order``
+   * - ``pipeline_ops_from_buffer``
+     - the op write takes the ops from the line registers, not from a staging register
+     - the engine takes line 1 at the tag write of line 0, and a lookup of line 0 returns line 1's ops (data)
+     - ``test=fill_order``
+   * - ``pipeline_pending_from_flop``
+     - the tag write waits for the hits that were pending in the last cycle, from a flop
+     - a lookup that has just read the tag port hits in cycle 1, is accepted at the edge of the tag write and reads its way
+       at the edge of the op write (ownership)
+     - ``test=fill_order``
    * - ``pipeline_stale_merge``
      - a second buffered line reads the set while the first waits to write (DR-4)
      - the second line writes its stale word and puts a way's old tag back over the first line's ops, and a hit returns them
@@ -401,16 +471,16 @@ each with one privilege and one redirect.
      - the fill writes while the line of an accepted hit is on offer to the line register (ownership)
      - ``test=fill_order``, ``test=backpressure``
    * - ``pipeline_fill_ignores_compare``
-     - the fill write waits for hits in cycles 2 and 3 and for lines to be read again, not for a hit in cycle 1 (DR-16)
-     - a hit in cycle 1 is accepted at the edge of the write and then reads the victim way's new ops (data)
+     - the tag write waits for hits in cycles 2 and 3 and for lines to be read again, not for a hit in cycle 1 (DR-16)
+     - a hit in cycle 1 is accepted at the edge of the tag write and reads its way at the edge of the op write (ownership)
      - ``test=fill_order``
    * - ``pipeline_bist_early``
      - BIST takes the macros in the cycle after the request (DR-14)
      - BIST owns the macros while a hit is in cycle 3 (ownership)
      - ``test=bist_traffic``
    * - ``pipeline_flush_write_race``
-     - a fill that writes at the flush edge still sets its valid bit
-     - a line decoded before the flush is hit after it (data)
+     - a fill whose tag word is written at the flush edge still sets its valid bit at the op write
+     - the flushing redirect's own lookup hits the line, decoded before the flush (data)
      - ``test=flush``
    * - ``pipeline_flush_keeps_fill``
      - the flush leaves the buffered line and the fill in the engine
@@ -457,8 +527,10 @@ What the models found
 ---------------------
 
 - A fill must not write while a lookup is in cycle 1. The interface note asks the write to wait for accepted hits, but a
-  hit in cycle 1 is accepted at the very edge of the write, and reads its way one edge later. If the victim is that way, the
-  hit returns the new line's ops under its own start PC. The model counts a lookup in cycles 1 to 3 as a waiting hit.
+  hit in cycle 1 is accepted at the very edge of the write, and reads its way one edge later. With the ops written at the
+  tag edge, as in release 1.1, a hit whose way was the victim returned the new line's ops under its own start PC. With the
+  ops one edge later the hit reads at the edge of the op write, and the op-slot port has two owners. The model counts a
+  lookup in cycles 1 to 3 as a waiting hit.
 - A line that the build path offers in the cycle after a flush was decoded before it, because the build path empties only a
   cycle after the edge that sampled the redirect. The fill engine drops it. Without this rule a flushed line comes back.
 - At a stream miss the build path may decode the miss PC while the line of an earlier hit still waits for the line
@@ -469,8 +541,8 @@ What the models found
 - With one buffered line that the engine fills in place, the compare against the buffered line has nothing to match, and
   the compare against the ways keeps the hit one-hot alone. With two buffered lines the compare against the first line
   stops a duplicate but not a stale merge, which needs the read-after-write order.
-- A flush and a fill write at one edge leave the line invalid, as the interface note states. Letting the fill's valid bit
-  win brings back a line decoded before the flush.
+- A flush and a fill's tag write at one edge leave the line invalid, as the interface note states. Letting the op write one
+  edge later set the valid bit brings back a line decoded before the flush.
 - In the cycle after the drop of a stream's last line, cycles 1 to 3 and the back register can all be empty while the
   dropped line still waits to be read again. A fill or a BIST start that looks only at the stages takes the op-slot port at
   the edge of the re-read. The dropped flag has to count as a pending hit by itself, as the plan now states.
@@ -480,6 +552,15 @@ What the models found
 - A run of four lines cannot tell the back register's order from the hit queue's. A probe that reads cycle 2 first found no
   error in 412,302 states at four ways and four lines with one redirect, and fails at five. The stream run exists for this
   reason.
+- The op write one edge after the tag write needs no rule of its own against lookups. The tag write held the tag port and
+  no hit was pending, so no line read falls on the op write. A lookup can read the new tag word at the edge of the op write
+  at the earliest, and its hit then reads the op slots from cycle 2, at the third edge after the tag write. The plan's Fill
+  section puts this read two edges after the tag write, so its argument holds with an edge to spare.
+- A duplicate that writes its ops into a valid victim way gives that way's line the duplicate's ops (DR-37). In the model
+  this needs a full set whose two lines share a start, here line 0 in both privileges.
+- Neither the hold's cancel of an owed op write nor the term of ``cache_idle`` that waits for it is needed in the model.
+  The controller uses the macros two edges after the hold rises at the earliest, and an op write is owed for one edge. A
+  probe of the small run with both taken out found no error in 301,574 states.
 
 What the models leave out
 -------------------------
@@ -487,6 +568,8 @@ What the models leave out
 Message model:
 
 - Cycle timing. Every message is one step, so the tag port's one owner a cycle is checked only in the pipeline model.
+- The split of the fill's write. A fill writes its tag word, its ops and its valid bit in one step, and the op write one
+  edge after the tag write is checked only in the pipeline model.
 - ``cache_enable``, which acts like the BIST hold without the macro test, the ring reset, the synchronizers and the fail bits
   with their copy in the ring node.
 - Fusion, fetch faults, instructions that straddle windows and windows ending before parcel 15. Lines end only after three
@@ -515,6 +598,10 @@ Pipeline model:
   of three to five ways the victim, when no way is invalid, is way ``WAYS - 1 - recent``, which with three or five ways can
   be the way used last. The victim decides only which line is lost, and no check depends on it.
 - The BIST run itself, which takes one cycle, and the synchronizer on the request.
+- The hold's cancel of an owed op write and the term of ``cache_idle`` that waits for it. The model finds no error without
+  them, as above, so neither is checked.
+- The staging register's loads at a duplicate's release. The design loads the register at every release, and the model
+  holds a line in it only while an op write is owed.
 - The core reset, ``cache_enable`` and the ring.
 - ASIDs. The small run has one ASID, and the ASID compare is checked in the message model.
 - The deep run has one privilege and two redirects, and the stream run one privilege, one redirect and no BIST request, as
@@ -530,13 +617,20 @@ What we had to decide
 - A line's op count is chosen by a second rule right after the edge that takes the line. As a parameter of the cycle rule it
   made eight times as many rule instances, and the deep run took 900 s for 1,916,853 states. The states between the take and
   the choice are counted in the results.
-- The fill compares in the cycle after its read and writes in that cycle when it may, so a line takes two tag cycles as the
-  plan intends.
+- The fill compares in the cycle after its read and writes its tag word in that cycle when it may, so a line takes two tag
+  cycles as the plan intends.
+- A flush at the tag write cancels only the valid bit of the op write, as in the design, whose op-slot write waits for the
+  hold and not for the flush. The ops reach a way that stays invalid until a later fill writes it again.
+- The hold that cancels an owed op write is the controller outside ``BIST_OFF`` in the cycle that ends with the op write.
+- The victim's valid bit and old ops are undefined from the tag write to the op write. Rumur stops on any read of an
+  undefined value, so this is also a check that no decision uses the way in between. A probe that lets a lookup read the
+  tag port at the edge of a tag write, with the tag port's owner check taken out, stops on the read of the undefined valid
+  bit after 1,429 states.
 - The victim is an invalid way, or else the way not used last. A fill sets the replacement state at its compare.
 - The model applies a flush at the edge that samples it. The plan registers the flush and clears the valid bits at edge 1,
   with the same outcome, because no lookup of the new stream compares before cycle 1 and a write at edge 0 is cleared.
 - Under the BIST hold a redirect starts no lookup and misses. ``cache_idle`` means that cycles 2 and 3 are empty, no line is
-  dropped or waits in the back register, and the fill engine is idle.
+  dropped or waits in the back register, and the fill engine is idle with no op write owed.
 - In the message model a stream starts only from a redirect, and after a miss the build path decodes to the end of the
   stream.
 
