@@ -417,7 +417,7 @@ Fill
 - The next fill reads only after the previous one has written, so a merge never starts from a stale word (DR-4).
 - The op-slot write enables reach sixteen macros in both rows, so they follow only flops. With the compare in front of them
   they placed at -45.9 ps (run P7). No lookup reads the ops of a fill before they are written, because the tag write held the
-  port and no hit was waiting, so the first hit on the new line reads its ops two edges after the tag write.
+  port and no hit was waiting, so the first hit on the new line reads its ops two or more edges after the tag write.
 - The victim is an invalid way where the set has one, alternating between the two tag macros where both halves have invalid
   ways, and otherwise the pseudo-LRU way.
 
