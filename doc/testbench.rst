@@ -8,8 +8,9 @@ of the op stream, written from the interface note alone. The bench sees the desi
 DPI, writes no file and reaches into no instance.
 
 Each run is chosen with ``+test=NAME`` and ends with the line ``BENCH PASS``. The first failed check prints
-``BENCH FAIL`` with the test, the cycle and the reason, raises ``$error`` and stops the run. ``+seed=N`` draws other
-code and traffic, and ``+trace`` prints every window, redirect and bundle that the bench samples.
+``BENCH FAIL`` with the test, the cycle and the reason, raises ``$error`` and stops the run. Where a run names its
+passes, the first line of the reason ends with the pass, since the sign-off report quotes only that line. ``+seed=N``
+draws other code and traffic, and ``+trace`` prints every window, redirect and bundle that the bench samples.
 
 Structure
 ---------

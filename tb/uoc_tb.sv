@@ -148,10 +148,19 @@ module uoc_tb;
   string       pass_name = "";
 
   task automatic fail(string reason);
+    int first_end;
     if (!finished) begin
       finished = 1'b1;
+      // The pass goes at the end of the first line, which is the line that the sign-off report quotes
       if (pass_name != "") begin
-        reason = $sformatf("%s, in the pass with %s", reason, pass_name);
+        first_end = reason.len();
+        for (int i = reason.len() - 1; i >= 0; i--) begin
+          if (reason[i] == "\n") begin
+            first_end = i;
+          end
+        end
+        reason = {reason.substr(0, first_end - 1), ", in the pass with ", pass_name,
+                  reason.substr(first_end, reason.len() - 1)};
       end
       $display("BENCH FAIL test=%s cycle %0d: %s", test_name, cycle, reason);
       $error("%s", reason);
