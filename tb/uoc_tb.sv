@@ -55,6 +55,9 @@ module uoc_tb;
   localparam int       SHORT_STREAM    = 4;
   localparam int       SHORT_FROM_EDGE = 1;
   localparam int       SHORT_TO_EDGE   = 12;
+  localparam address_t DUPLICATE_LINE  = 39'h00_0000_5000;
+  localparam address_t DUPLICATE_JUMP  = 39'h00_0000_4ff8;
+  localparam int       DUPLICATE_ASID  = 400;
 
   // A stream that the instruction cache starts without a redirect, after the window of the one before
   typedef struct {
@@ -1130,6 +1133,34 @@ module uoc_tb;
       model_hit(line_number);
     end else begin
       model_fill(line_number);
+    end
+  endtask
+
+  // DUPLICATE FILLS
+  function automatic bit [31:0] add32(int index);
+    return encode_r(7'h00, 5'(index + 9), 5'(index + 17), 3'd0, 5'(index + 1), OPCODE_OP);
+  endfunction
+
+  // Eight adds from line, and ahead of it an add and a jal at jump, so that a stream from jump builds a jump line and
+  // runs on into the line at line
+  function automatic void write_duplicate_code(address_t line, address_t jump);
+    for (int i = 0; i < 8; i++) begin
+      write32(line + 39'(4 * i), add32(i));
+    end
+    write32(jump, add32(8));
+    write32(jump + 39'd4, encode_j(21'd256, 5'd0));
+  endfunction
+
+  // A lookup that must hit and give the whole cached line, with the windows that the caller has planned. The bench
+  // does not require stream mode to stop after a line that ends in a jump, so only other lines are counted exactly.
+  task automatic expect_cached_line(address_t start, string what);
+    line_queue_t found;
+    found = lines(start, stream_priv, 1, 39'd0);
+    expect_hit(start, what);
+    wait_ops(found[0].count, 100, what);
+    wait_quiet(20);
+    if (!found[0].jump && stream_ops != found[0].count) begin
+      fail($sformatf("%s: %0d ops delivered for a line of %0d", what, stream_ops, found[0].count));
     end
   endtask
 
@@ -2545,10 +2576,60 @@ module uoc_tb;
     poll_done(1'b0, cycle, status);
   endtask
 
+  // Duplicate in a full set
+  // The line at DUPLICATE_LINE is filled under eight ASIDs into the empty set 0. The pseudo-LRU then points at the
+  // first of them under 768 of the 1,152 choices that the plan leaves open, and at the third under the others, so
+  // every ASID's line is looked up at the end. A stream of the first ASID from DUPLICATE_JUMP fills a jump line in
+  // set 63 and runs on into a one-op line at DUPLICATE_LINE, cut by the stream end, which matches the cached line
+  // and must be dropped. The lookups offer no window, as the instruction cache stops at the block before the target,
+  // so only cached ops can arrive.
+  task automatic duplicate_in_full_set();
+    pass_name = "a duplicate in a full set";
+    write_duplicate_code(DUPLICATE_LINE, DUPLICATE_JUMP);
+    set_context(16'(DUPLICATE_ASID), 2'd0);
+    stop_fetch(DUPLICATE_LINE - 39'd32);
+    redirect(DUPLICATE_LINE, 1'b1);
+    step(40);
+    for (int asid = DUPLICATE_ASID; asid < DUPLICATE_ASID + 8; asid++) begin
+      set_context(16'(asid), 2'd0);
+      stop_fetch(DUPLICATE_LINE);
+      warm(DUPLICATE_LINE, 8);
+    end
+    set_context(16'(DUPLICATE_ASID), 2'd0);
+    stop_fetch(DUPLICATE_LINE, 4'd1);
+    fetch_rate(3, 3);
+    redirect(DUPLICATE_JUMP);
+    wait_ops(3, 200, "stream from a jump line into a duplicate");
+    step(40);
+    fetch_rate(0, 0);
+    if (stream_ops != 3) begin
+      fail($sformatf("stream from a jump line into a duplicate: %0d ops delivered for 3", stream_ops));
+    end
+    stop_fetch(DUPLICATE_LINE - 39'd32);
+    for (int asid = DUPLICATE_ASID; asid < DUPLICATE_ASID + 8; asid++) begin
+      set_context(16'(asid), 2'd0);
+      expect_cached_line(DUPLICATE_LINE, $sformatf("line of ASID %0d after a duplicate in a full set", asid));
+    end
+    set_context(16'(DUPLICATE_ASID), 2'd0);
+    stop_fetch(DUPLICATE_JUMP - 39'd32);
+    expect_cached_line(DUPLICATE_JUMP, "jump line ahead of a duplicate in a full set");
+    pass_name = "";
+  endtask
+
   task automatic test_fill_order();
     address_t    region;
     address_t    neighbour;
     line_queue_t found;
+    string       part;
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    if (part == "full_set") begin
+      duplicate_in_full_set();
+      return;
+    end
+    if (part != "all") begin
+      fail($sformatf("fill_order has no part %s", part));
+    end
     set_context(16'd9, 2'd1);
 
     // Two fills in a row into the last free way
@@ -2746,6 +2827,8 @@ module uoc_tb;
         end
       end
     end
+
+    duplicate_in_full_set();
   endtask
 
   task automatic test_privilege();
