@@ -58,6 +58,8 @@ module uoc_tb;
   localparam address_t DUPLICATE_LINE  = 39'h00_0000_5000;
   localparam address_t DUPLICATE_JUMP  = 39'h00_0000_4ff8;
   localparam int       DUPLICATE_ASID  = 400;
+  localparam address_t MIDBLOCK_LINE   = 39'h00_0000_3012;
+  localparam address_t MIDBLOCK_JUMP   = 39'h00_0000_300a;
 
   // A stream that the instruction cache starts without a redirect, after the window of the one before
   typedef struct {
@@ -2616,6 +2618,33 @@ module uoc_tb;
     pass_name = "";
   endtask
 
+  // Duplicates that fill a set
+  // After a flush the line at MIDBLOCK_LINE is filled under ASIDs 1 to 4. A stream of each ASID from MIDBLOCK_JUMP,
+  // in the same block and set, then fills a jump line and completes the line at MIDBLOCK_LINE again, which must be
+  // dropped. The set then holds eight distinct lines, and each must hit with its own ops.
+  task automatic duplicates_filling_set();
+    pass_name = "duplicates that fill a set";
+    write_duplicate_code(MIDBLOCK_LINE, MIDBLOCK_JUMP);
+    stop_fetch(MIDBLOCK_LINE + 39'd32, 4'd8);
+    for (int asid = 1; asid <= 4; asid++) begin
+      set_context(16'(asid), 2'd0);
+      warm(MIDBLOCK_LINE, 8, asid == 1);
+    end
+    for (int asid = 1; asid <= 4; asid++) begin
+      set_context(16'(asid), 2'd0);
+      warm(MIDBLOCK_JUMP, 10);
+    end
+    for (int asid = 1; asid <= 4; asid++) begin
+      set_context(16'(asid), 2'd0);
+      expect_cached_line(MIDBLOCK_LINE, $sformatf("line of ASID %0d after duplicates that fill a set", asid));
+    end
+    for (int asid = 1; asid <= 4; asid++) begin
+      set_context(16'(asid), 2'd0);
+      expect_cached_line(MIDBLOCK_JUMP, $sformatf("jump line of ASID %0d after duplicates that fill a set", asid));
+    end
+    pass_name = "";
+  endtask
+
   task automatic test_fill_order();
     address_t    region;
     address_t    neighbour;
@@ -2625,6 +2654,10 @@ module uoc_tb;
     void'($value$plusargs("part=%s", part));
     if (part == "full_set") begin
       duplicate_in_full_set();
+      return;
+    end
+    if (part == "filling_set") begin
+      duplicates_filling_set();
       return;
     end
     if (part != "all") begin
@@ -2829,6 +2862,7 @@ module uoc_tb;
     end
 
     duplicate_in_full_set();
+    duplicates_filling_set();
   endtask
 
   task automatic test_privilege();
