@@ -159,8 +159,8 @@ Replacement reference
 The interface note promises only that a fill never evicts the line most recently filled or hit in its set. The plan
 fixes the policy further. A fill takes an invalid way where its set has one, alternating between the two tag macros
 while both halves of the set have one, and otherwise the way that a tree pseudo-LRU of 7 bits per set points at. Every
-fill and every hit touches the tree. The bench holds a reference of one set under these rules for the last part of
-``fill_order``.
+fill and every hit touches the tree. The bench holds a reference of one set under these rules for the replacement
+sequence of ``fill_order``.
 
 - The plan leaves open which invalid way of a half a fill takes and at which half the alternation stands. The
   reference follows every choice, 2 x 4 x 4 x 3 x 3 x 2 x 2 = 1,152 of them for eight fills into an empty set, and
@@ -172,6 +172,43 @@ fill and every hit touches the tree. The bench holds a reference of one set unde
   about the most recent line does not.
 - A line that misses is decoded again and filled, and the reference fills it as well, so the lookups after it still
   count.
+
+Duplicate fills
+---------------
+
+The interface note drops the fill of a line that is already cached or buffered, so that no set holds two lines with one
+start PC, and a dropped line costs a later miss and never a wrong op. A dropped duplicate must therefore write neither
+its tag nor its ops, and change no valid bit. ``fill_order`` ends with two cases in set 0, both at privilege 0 with
+``uop_ready`` high and the block idle for 40 cycles after each step. ``+part=full_set`` and ``+part=filling_set`` run
+each alone.
+
+- A full set. A flushing redirect whose stream offers no window empties the cache. The line of eight 32-bit adds at
+  0x5000 (parcel 0) is then filled under ASIDs 400 to 407, each from one window of parcels 0 to 15. A stream of ASID
+  400 from 0x4ff8, an add and ``jal x0, 256``, takes block 0x4fe0 from parcel 12 and, three cycles later, block 0x5000
+  up to parcel 1. It fills a jump line in set 63 and then completes a line of one add at 0x5000, cut by the stream
+  end, which matches ASID 400's line. We then look up the line at 0x5000 under all eight ASIDs with no window offered,
+  so only cached ops can arrive, and each must give all eight adds. Last, the jump line at 0x4ff8 must hit.
+- A set that the duplicates fill. After a flush the line of eight adds at 0x3012 (parcel 9, running into block
+  0x3020) is filled under ASIDs 1 to 4. For each ASID a stream from 0x300a, an add and a jal in the same block, then
+  fills a jump line and completes the line at 0x3012 again. The last duplicate meets a set of eight distinct lines,
+  four at each start PC. We look up all eight with the windows offered, so that a miss shows in the latency before
+  the ops arrive.
+
+The branch unit stays quiet, so each stream runs on past its jal in address order, as a stream does until the branch
+unit's redirect arrives.
+
+The bench checks every op of these lookups against the reference model, all 64 bits at its PC, and counts the ops of
+each line that does not end in a jump.
+
+Which line a wrongly written duplicate would reach depends on the victim. After the eight fills into the empty set,
+the replacement reference gives ASID 400's line as the victim under 768 of its 1,152 choices and ASID 402's under the
+rest. A duplicate that wrote its ops into its own line would show there as a wrong op, and one that wrote another
+line's way would lose that line. We look up every line of both sets so that either shows.
+
+Both cases fail on the RTL of c334539, whose fill engine writes a duplicate's op slots into the victim way. The whole
+run fails in the full set at cycle 33,053 with "slot 1 at 0000005004", an op of all zeros where the second add is
+due. Alone, the full set fails at cycle 574 in the same way, and the filling set at cycle 499 with "line of ASID 1
+after duplicates that fill a set: redirect to 0000003012 missed (latency 11)".
 
 Runs
 ----
@@ -270,13 +307,14 @@ Runs
        apart, a new line completed just before a hit that waits 40 cycles for ``uop_ready``, eight lines in every
        set, four more regions of 64 lines with hits in between, then new code, a flush, lookups of the 640 lines of
        ten regions, and the lines of the other two regions, 9 and 11, refilled in every set, one of them while a
-       stalled hit or a stream holds the tag port. Last, in sets 14 and 49, eight lines filled after a flush, hit in
-       two orders, two more fills and a lookup of all ten lines
+       stalled hit or a stream holds the tag port. Then, in sets 14 and 49, eight lines filled after a flush, hit in
+       two orders, two more fills and a lookup of all ten lines. Last, the two sets of duplicate fills below
      - the first of the two back-to-back lines hits after the second has found the set full, an older line of the
        same set still hits, the line built twice hits, the line completed before the stalled hit is filled, all
        512 lines hit, the line most recently filled or hit in each set hits after the next fill, the 640 lines
        cached before the flush miss, looked up from blocks without fetch access so that no lookup fills, both
-       refilled lines hit with the new code, and every lookup of the ten lines agrees with the replacement reference
+       refilled lines hit with the new code, every lookup of the ten lines agrees with the replacement reference,
+       and every line of the duplicate sets hits with its own ops
    * - ``privilege``
      - user and supervisor fetches of supervisor-only, user-only and shared code in ASID 7, a machine fetch, ASID 8,
        and a straddle into a supervisor-only block
@@ -398,6 +436,10 @@ Sizes and margins
   and in no other element before cycle 1,664. The fault that appears in element 1 is held from cycle 120 to 620 of
   the write, and the one in element 2 from 520 to 1,400, which covers every read of the element and no other read
   with more than 100 cycles to spare on each side.
+- The duplicate cases keep both start PCs in set 0. 0x4ff8 lies in block 0x4fe0, which is set 63, so the jump line of
+  the full set goes elsewhere and the duplicate meets the set as the eight fills left it. 0x300a lies in the block of
+  0x3012, so each jump line of the other case takes a way of set 0, and the fourth duplicate meets a full set. The
+  cases make 35 redirects, about 41 cycles each, and add 1,450 cycles to ``fill_order``.
 
 Results
 -------
@@ -426,7 +468,7 @@ The runs were made with Verilator 5.046 against the RTL at the time of writing.
 
 All twelve runs together took 6.7 to 7.1 s in the bench check before ``stall_sweep`` was added, with between 500 and
 37,500 core cycles each. ``bist`` took 37,500 cycles, since it holds seven BIST runs, and ``bist_traffic`` 36,500, since
-it decodes through the end of five. ``fill_order`` takes 32,500. The shared ``backpressure,stall_sweep`` run takes about
+it decodes through the end of five. ``fill_order`` takes 34,000. The shared ``backpressure,stall_sweep`` run takes about
 117,700 cycles, as ``stall_sweep`` alone takes 112,717 with its twelve short-stream BIST passes, and took 1.17 s of
 simulation at 54a2c4f. ``ring_reset`` is now the longest, 355,287 cycles since f69aa00, as its 32 passes at
 the end of a March run about two Marches each. In the bench check of record B3 on the 1.1 RTL it took 4.98 s of
@@ -946,4 +988,12 @@ Checks not made
   it, so the run shows only that a window offered at the same edge is dropped.
 - That stream mode stops after a line ending in a jump, except in the chain that starts in stream mode. Elsewhere the
   bench allows it but does not require it.
+- That a duplicate fill reaches the fill engine's compare. A duplicate dropped because the buffered line was still
+  waiting looks the same at the ports, so on a correct design the duplicate cases cannot show which drop they met.
+  The failures on c334539 show that both cases reach the compare there.
+- The duplicate cases at a queue depth other than the default, since the bench overrides no parameter. A scratch
+  copy with a depth of 16 failed both on the RTL of c334539, the whole run at cycle 33,039 and each case alone at
+  the same cycle as at a depth of 8, and passed all twelve runs with the duplicate fill dropped whole.
+- A wrongly written duplicate that loses ASID 402's line in the full set. The lookups cover it, but the RTL of c334539
+  chose ASID 400's way as the victim, so only the wrong-op form was seen to fail.
 - Scan, clock-domain crossings and the timing of ``fetch_ready`` from flops, which other checks cover.
