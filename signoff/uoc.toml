@@ -127,3 +127,8 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/cases/faults/result_copy_after_ring_reset.patch"
 fails = "bench:run/test=ring_reset"
+
+# DR-37 duplicate fill writes its ops
+[[fault]]
+patch = "tests/cases/faults/duplicate_fill_writes_ops.patch"
+fails = "bench:run/test=fill_order"
