@@ -103,6 +103,50 @@ foreach corner [dict keys $corners] {
 }
 set slew_drivers [lsort -unique $drivers]
 
+# HOLD INSIDE THE BLOCK
+# Route repair aims 6 ps of hold over the estimate of the nets it changed, and a few paths come out
+# of extraction just under it. Each path inside the block under the margin and a guard gives one cell
+# its RVT twin of the same size, the slowest flavour, which keeps the footprint and the routed wires.
+# The cell is the one on the path, launching flop included, with the most setup slack at SS, and it
+# must keep the SRAM margin and the ECO margin there. The paths are found before any swap, as the
+# slew drivers are, and their cells have too little hold for the setup rounds to swap them back.
+set hold_margin 6.0
+set hold_target [expr {$hold_margin + 2.0}]
+set hold_swaps {}
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $hold_target] {
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+        continue
+    }
+    set outputs {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            lappend outputs [get_full_name $pin]
+        }
+    }
+    lappend hold_paths $outputs
+}
+foreach outputs $hold_paths {
+    set best ""
+    set best_setup 0.0
+    foreach name $outputs {
+        set pin [get_pins $name]
+        set instance [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$instance getMaster] isBlock]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$instance getMaster] getName] -> base]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup > $best_setup} {
+            set best [list [$instance getName] ${base}_ASAP7_75t_R]
+            set best_setup $setup
+        }
+    }
+    if {$best ne "" && $best_setup > $sram_margin + $eco_margin} {
+        dict set hold_swaps {*}$best
+    }
+}
+
 set swapped 0
 set swaps {}
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -143,6 +187,16 @@ foreach cell $slew_drivers {
     incr slew_swaps
 }
 puts "eco slew: [llength $slew_drivers] drivers of pins over $slew_guard ps, $slew_swaps swapped to SLVT"
+
+set slowed 0
+dict for {name master} $hold_swaps {
+    set instance [$block findInst $name]
+    $instance swapMaster [[ord::get_db] findMaster $master]
+    lappend swaps [list swap $name $master]
+    incr slowed
+}
+puts [format "eco hold: %d paths inside the block under %.1f ps at FF, %d cells swapped to RVT" [llength $hold_paths] \
+    $hold_target $slowed]
 
 
 # SWAP LIST
