@@ -288,7 +288,8 @@ release 1.1 that release 1.2 mends.
      - A duplicate writes neither tag nor ops. The ops are written one edge after the tag, from a staging register, so
        the compare stays off the sixteen op-slot write enables (plan, Fill).
      - ``test=fill_order`` (a full set whose duplicate has the matching way as its victim, and a set of eight lines whose
-       duplicate has another way as its victim), with a fault entry that lets a duplicate write its ops
+       duplicate has another way as its victim), with a fault entry that lets a duplicate write its ops, and
+       ``murphi/pipeline.m`` with its case of the same fault
 
 The bench runs are named by their plusarg, and ``make model`` runs the two Murphi models outside CI. ``test=mixed_code``,
 ``test=bist`` and ``test=flush`` cover rules of the plan that no finding changed.

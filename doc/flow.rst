@@ -361,6 +361,14 @@ slew (run S10). That took the worst FF slew only from 0.3256 to 0.3239 ns, since
 so the route repair now splits such a net, as above. On R7 the ECO swapped 344 cells in its first round and 6 in its
 second, found one driver over 0.30 ns at FF and swapped it, and the worst slew at FF came to 0.2963 ns (run S11).
 
+The stage also holds 6 ps of hold inside the block. Route repair aims at it on estimates of the nets that it changes, and
+on R9 four endpoints came out of extraction at +5.30 to +5.91 ps, all of them scan or write-data paths into flops and
+op-slot macros. Before any swap the stage lists every path inside the block under 8 ps of hold at FF, port paths aside.
+On each it gives one cell its RVT twin, the slowest flavour of the same size, choosing the cell with the most setup slack
+at SS and only one with at least 38 ps. The launching flop counts as a cell of its path. On R9 it found 42 paths and
+slowed 41 cells, and the ECO's report read hold +7.0 ps at FF where it had read +5.3 ps, with setup at +8.1 ps and the
+SRAM pins unchanged.
+
 Fill and outputs
 ----------------
 

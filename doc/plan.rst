@@ -1040,8 +1040,10 @@ Flops
      - 448
    * - open line and buffered line, each 512 op bits and 67 bits of start PC, ASID, privilege, count, next start and jump
      - 1,158
-   * - fill write register
-     - 256
+   * - fill write register, three entries
+     - 192
+   * - fill staging register, ops with the set and way
+     - 521
    * - line register with its PC and count
      - 560
    * - queue at 16 entries, with PCs
@@ -1063,11 +1065,12 @@ Flops
    * - ring node, BIST controller, collars and synchronizers
      - 300
    * - total
-     - about 6,960
+     - about 7,420
 
-This is 640 below the budget of 7,600. At the default depth of 8 the queue holds about 650 flops and the total about 6,310.
+This is 180 below the budget of 7,600. At the default depth of 8 the queue holds about 650 flops and the total about 6,770.
 A second buffered line would add 579 and was left out (DR-9). The first synthesis replaces this table with a count, and the
-queue depth is then set. Spread over eight chains, 6,880 flops make 860 a chain.
+queue depth is then set. Spread over eight chains, 6,880 flops make 860 a chain. The synthesis of release 1.2 at depth 8
+has 7,561 flops (7,579 registers with the macros in layout R9), 441 more than release 1.1 for the staging register.
 
 BIST cycles
 ~~~~~~~~~~~
