@@ -259,6 +259,10 @@ check.
      - 600 fF on the net driving ``addr_in[2]`` of op-slot macro 5 (``sram_pins_loaded_address.tcl``). The net reaches
        the same pin of several macros
      - FAIL, into -150.0 ps at ``u_slot_ram_15`` ``addr_in[2]``, 94 pins under 30 ps (82 s)
+   * - ``sram_late_macro_clock``
+     - 300 fF on the net that clocks tag macro 1 (``sram_pins_late_macro_clock.tcl``)
+     - FAIL on R9, out of -146.9 ps at ``u_tag_ram_1`` ``rd_out[111]``, 208 pins under 30 ps. The check on ideal
+       clocks passes the same input
    * - ``slvt_swapped``
      - every RVT logic cell swapped to its SLVT twin (``slvt_swapped.tcl``)
      - FAIL, SLVT 79.1% (4 s)
@@ -312,8 +316,8 @@ file is missing failed its build, and both runs of that depth failed as not run.
 Results
 -------
 
-On the final files of layout R7: ``final.odb`` with ``final.spef`` and ``final.v``, in the ``make checks`` that followed
-sign-off run S11 in the same ``make signoff`` (record S11). The figures of R5, R3 and R2 follow the table.
+On the final files of layout R9: ``final.odb`` with ``final.spef`` and ``final.v``, in the ``make checks`` that followed
+sign-off run S16 in the same ``make signoff`` (record R9). The figures of R7, R5, R3 and R2 follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -324,44 +328,56 @@ sign-off run S11 in the same ``make signoff`` (record S11). The figures of R5, R
      - input
      - time
    * - ``check-sram-pins``
-     - PASS, into 59.2 ps at ``u_tag_ram_0`` ``addr_in[0]``, out of 59.2 ps at ``u_tag_ram_1`` ``rd_out[85]``, 0 of
-       3,248 pins under 30 ps, 32 untimed
+     - PASS, into 61.6 ps at ``u_slot_ram_04`` ``ce_in``, out of 56.3 ps at ``u_tag_ram_1`` ``rd_out[111]``, 0 of
+       3,248 pins under 30 ps, 32 untimed, propagated clocks
      - final.odb, final.spef
      - 2 min
    * - ``check-slvt``
-     - PASS, 6.4% (4,586 of 71,141 cells)
+     - PASS, 6.6% (4,734 of 71,519 cells)
      - final.odb
      - 5 s
    * - ``check-scan-chains``
-     - PASS, 8 chains, 7,116 scan flops, longest 890. Chains 3 and 4 go from ``ring_clk`` to ``clk`` through a lockup
+     - PASS, 8 chains, 7,557 scan flops, longest 945. Chains 3 and 4 go from ``ring_clk`` to ``clk`` through a lockup
        latch
      - final.v
      - 10 s
    * - ``check-scan-shift``
-     - PASS, 8 of 8 chains in 1,146 shift cycles
+     - PASS, 8 of 8 chains in 1,201 shift cycles
      - final.v
-     - 63 s
+     - 64 s
    * - ``check-reset-state``
-     - PASS, no unknown control output in 364 core and 76 ring samples
+     - PASS, no control output unknown in 364 core and 76 ring samples
      - final.v
-     - 24 s
+     - 20 s
    * - ``check-march``
      - PASS, BENCH PASS, 5,206 cycles of at most 8,000, the same count as the RTL bench
      - final.v
-     - 27 min, beside the depth check
+     - 64 min, beside the release run
    * - ``check-depths``
      - PASS, 6.00 ops a cycle at depths 8, 9, 12 and 16, every run BENCH PASS
      - RTL copies
-     - 9 min
+     - 12 min
    * - ``check-handoff-sequence``
      - PASS, 1,325 packets of the March run as the hand-off note's list gives them
      - check-march log
      - 1 s
    * - ``check-views-timing``
      - PASS, 18 of 18 worst slacks within 1 ps of sign-off, constraints as read equal to sign-off's in 9 of 9
-     - views, S11 report
-     - 156 s
+     - views, S16 report
+     - 108 s
+   * - ``check-hold-margin``
+     - PASS, no endpoint under 6 ps at FF in any mode, worst +8.02 ps in each
+     - final.odb, final.spef
+     - 4 min
 
+The check on ideal clocks, as it stood before release 1.2, read +73.3 ps into and +85.9 ps out of the macros on the same
+files, and +59.2 ps on R7's, where the flow's reports read +47.7 ps on R7's tag loop. Its bad case
+``sram_late_macro_clock`` fails on R9 at -146.9 ps out of tag macro 1 with propagated clocks and passes at +85.9 ps on
+ideal clocks, which leave the clock net out.
+
+On R7, the layout of release 1.0, in run S11, the checks passed with the SRAM pins at +59.2 ps on ideal clocks, 6.4%
+SLVT (4,586 of 71,141 cells), 8 chains of at most 890 flops, shift in 1,146 cycles and March C- in 5,206 cycles in 27
+minutes.
 On R5, the layout signed off by S8, the checks of the time passed with the SRAM pins at +80.5 ps, 7.1% SLVT (5,226 of
 74,115 cells), 8 chains of at most 918 flops, shift in 1,174 cycles and March C- in 5,206 cycles.
 On R3 the same checks passed with the SRAM pins at +73.9 ps into and +72.0 ps out of the macros, 6.9% SLVT (5,136 of
@@ -436,3 +452,7 @@ Open items
   compared at every build.
 - The bad netlists of the reset and March cases are edits of the netlist under check. They need a flop behind
   ``fetch_ready`` and the instance ``u_line_cache.u_slot_ram_03.u_macro``, and the case target stops if either is gone.
+  Since release 1.1 the gate that holds ``fetch_ready`` low in reset stands between that flop and the port, so on R8
+  and R9 the reset case's netlist cannot be made and ``make check-cases-checks`` stops before its first case. The SRAM
+  case of release 1.2 was run alone, as the case table gives it, with ``make check-sram-pins CHECKS_CASE=...``. The reset
+  check's bad case has not run since release 1.0 and needs a new edit that forces the gate open.

@@ -1,17 +1,13 @@
 Hand-off views of libreville-uoc
 ================================
 
-The block is one hardened level of 300.672 x 153.36 um in ASAP7. Its signal pins sit on M4 at the west and east edges and on
+The block is one hardened level of 302.832 x 153.36 um in ASAP7. Its signal pins sit on M4 at the west and east edges and on
 M5 at the north and south edges, its supply pins are the M9 straps of its grid, and every third M7 track across it is kept
 free for the core's buses. It has two clocks, ``clk`` at 1066.67 ps and ``ring_clk`` at 5000 ps.
 
-The chip reads the block through the views below, which ``make views`` writes to ``build/views`` from layout R8 of
-release 1.1. The ring registers and the BIST sequence over the ring follow them.
-
-R8 is layout R7 with the ECO of release 1.1, and keeps R7's pins, outline, placement and clock tree. The port timing and
-the ranges of clock insertion below are R8's (run S14). Figures that name S11 or S12 are R7's and stand for R8 where the
-ECO left them, such as the pins, the tracks, the clock means and the grid. The ECO changed only the two ports that it
-gates and the hold of the macro pins that it buffered.
+The chip reads the block through the views below, which ``make views`` writes to ``build/views`` from layout R9 of
+release 1.2. The ring registers and the BIST sequence over the ring follow them. The figures of this note are R9's, from
+sign-off run S16, unless a line names another run.
 
 Views
 -----
@@ -249,8 +245,8 @@ and corner, at most three side by side at one thread each, with a time-out of 20
 ``CHECKS_VIEWS`` and ``CHECKS_SIGNOFF_REPORT`` name other views and another run, and ``CHECKS_VIEWS_ONLY`` takes a regular
 expression on ``MODE_CORNER`` to narrow the check while working on one view.
 
-On layout R7 the check passed again after sign-off run S11, 18 of 18 within 1 ps and the constraints equal in 9 of 9,
-in 156 s. The table below is of its first run, on layout R6 against sign-off run S10, where it passed in 108 s, with the constraints as read equal to sign-off's in all nine
+On layout R9 the check passed after sign-off run S16, 18 of 18 within 1 ps and the constraints equal in 9 of 9, in 108 s. On R7 it passed after S11, 18 of 18 within 1 ps and
+the constraints equal in 9 of 9, in 156 s. The table below is of its first run, on layout R6 against sign-off run S10, where it passed in 108 s, with the constraints as read equal to sign-off's in all nine
 modes and corners and ``uoc.spef`` equal to S10's extraction at SS, TT and FF:
 
 .. list-table::
@@ -422,7 +418,7 @@ Layers
    * - M1 to M6
      - one obstruction over the whole block
    * - M7
-     - 1,566 obstructions, one beside each reserved track, with ``DESIGNRULEWIDTH 0.032``
+     - 1,577 obstructions, one between each two reserved tracks, with ``DESIGNRULEWIDTH 0.032``
    * - M8
      - one obstruction over the whole block, for the supply mesh
    * - M9
@@ -472,10 +468,9 @@ Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
 M7 runs north to south. Its first track lies 16 nm from the west edge at a pitch of 64 nm, and
-(300.672 - 0.016) / 0.064 = 4,697.75, so the block has 4,698 tracks. Every third one from the first is reserved,
-tracks 0, 3 and on to 4,695, which makes 1,566 tracks or 33.3%. The west edge track is among them and the east one is not.
-The block keeps the other 3,132 for its signals and the landings of its supply stacks, as the abstract's check of R7
-counts them.
+(302.832 - 0.016) / 0.064 = 4,731.5, so the block has 4,732 tracks. Every third one from the first is reserved,
+tracks 0, 3 and on to 4,731, which makes 1,578 tracks or 33.3%. Both edge tracks are among them. The block keeps the other
+3,154 for its signals and the landings of its supply stacks, as the abstract's check of R9 counts them.
 
 OpenROAD's abstract gets M7 wrong either way. With ``-bloat_occupied_layers`` it covers M7 whole, and without it the
 obstructions of the reserved tracks, bloated and merged, cover it whole as well. ``flow/abstract.py`` therefore replaces the
@@ -1078,13 +1073,13 @@ Integration in the core
 -----------------------
 
 Each core places one instance, eight in the chip. This section gives what the core's floorplan, clocking, grid and test
-need from the block. Its figures come from layout R7 and sign-off run S11 unless a line names another run, and the pin and
+need from the block. Its figures come from layout R9 and sign-off run S16 unless a line names another run, and the pin and
 port tables are written by ``flow/port_summary.py`` from the final DEF and the two timing models.
 
 Abutment and pins
 ~~~~~~~~~~~~~~~~~
 
-The die is 300.672 x 153.360 um. Each interface sits on the edge that faces its neighbour in the core.
+The die is 302.832 x 153.360 um. Each interface sits on the edge that faces its neighbour in the core.
 
 .. list-table::
    :header-rows: 1
@@ -1108,7 +1103,7 @@ The die is 300.672 x 153.360 um. Each interface sits on the edge that faces its 
      - branch unit
      - M5
      - 58
-     - 66.876 to 155.820 um
+     - 68.172 to 157.116 um
      - ``redirect_asid[0]``
      - ``redirect_valid``
    * - east
@@ -1122,7 +1117,7 @@ The die is 300.672 x 153.360 um. Each interface sits on the edge that faces its 
      - ring and scan
      - M5
      - 40
-     - 141.516 to 180.492 um
+     - 142.812 to 181.788 um
      - ``clk``
      - ``test_mode``
 
@@ -1153,55 +1148,54 @@ above the 5 fF that the SDC puts on each output.
      - clock to output FF
    * - ``control``
      - ``clk``
-     - -238.3 ps (rst_n)
+     - -233.7 ps (rst_n)
      - none
      - none
      - none
    * - ``fetch``
      - ``clk``
-     - 134.0 ps (fetch_valid)
-     - 128.6 ps (fetch_va[31])
-     - 769.3 ps (fetch_ready)
-     - 442.6 ps (fetch_ready)
+     - 136.9 ps (fetch_valid)
+     - 125.4 ps (fetch_va[22])
+     - 684.4 ps (fetch_ready)
+     - 400.8 ps (fetch_ready)
    * - ``redirect``
      - ``clk``
-     - 99.4 ps (redirect_valid)
-     - 124.3 ps (redirect_asid[12])
+     - 122.1 ps (redirect_valid)
+     - 123.4 ps (redirect_pc[20])
      - none
      - none
    * - ``ring``
      - ``ring_clk``
-     - 225.8 ps (ring_in_valid)
-     - 12.4 ps (ring_in_valid)
-     - 293.6 ps (ring_out_valid)
-     - 151.1 ps (ring_out_valid)
+     - 228.3 ps (ring_in_valid)
+     - 11.3 ps (ring_in_valid)
+     - 269.6 ps (ring_out_valid)
+     - 140.8 ps (ring_out_valid)
    * - ``scan``
      - ``clk``
-     - -80.0 ps (scan_in[0])
-     - 119.6 ps (scan_in[6])
-     - 555.6 ps (scan_out[0])
-     - 329.8 ps (scan_out[0])
+     - -77.3 ps (scan_in[0])
+     - 122.9 ps (scan_in[7])
+     - 517.5 ps (scan_out[1])
+     - 302.2 ps (scan_out[1])
    * - ``scan``
      - ``ring_clk``
-     - -11.9 ps (scan_in[3])
-     - 28.2 ps (scan_in[4])
+     - -12.1 ps (scan_in[3])
+     - 29.6 ps (scan_in[4])
      - none
      - none
    * - ``uop``
      - ``clk``
-     - 223.2 ps (uop_ready)
-     - 91.7 ps (uop_ready)
-     - 704.2 ps (uop_valid[2])
-     - 433.3 ps (uop_valid[2])
+     - 228.6 ps (uop_ready)
+     - 46.0 ps (uop_ready)
+     - 698.4 ps (uop_valid[0])
+     - 428.5 ps (uop_valid[0])
 
 - Setup and hold here count from the block's clock pin, so they include the insertion delay below. A negative setup
   means that the data may arrive after the edge at the pin.
 - The group ``control`` is ``rst_n``, bounded to one period with no hold check. The models hold functional timing only,
   with ``scan_en`` and ``test_mode`` at 0, so the scan rows give the paths of the chain ends in functional mode.
-- ``fetch_ready`` is the slowest output at both corners in R8, where its path runs from ``u_core_reset.second_stage``
-  through the reset tree and the new gate of release 1.1 (504.4 and 295.0 ps in R7). ``ring_out_valid`` moved from 100.4
-  to 151.1 ps at FF in the same way. ``uop_valid[2]`` is the slowest of the east outputs. Its path from ``u_core_reset.second_stage`` was the worst
-  output setup path of S11, +109.3 ps at SS against the east budget.
+- ``uop_valid[0]`` and ``fetch_ready`` are the slowest outputs at both corners. Both run from ``u_core_reset.second_stage``
+  through the reset tree and the gate that holds them low in reset. The path to ``uop_valid[0]`` is the worst output
+  setup path of S16, +106.7 ps at SS against the east budget.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -1221,17 +1215,17 @@ driving cell accounts for the mean of ``ring_clk`` lying above its range.
      - mean at FF
      - range at FF
    * - ``clk``
-     - 296.3 ps
-     - 222.4 to 331.4 ps
-     - 175.2 ps
-     - 132.9 to 218.3 ps
+     - 307.9 ps
+     - 257.7 to 317.8 ps
+     - 180.0 ps
+     - 153.5 to 204.9 ps
    * - ``ring_clk``
-     - 75.8 ps
-     - 58.4 to 67.3 ps
-     - 42.8 ps
-     - 32.0 to 39.2 ps
+     - 77.5 ps
+     - 58.1 to 61.9 ps
+     - 43.1 ps
+     - 32.5 to 35.3 ps
 
-At the port registers alone the spread of ``clk`` is 21.1 ps at SS against the limit of 53.3 ps (S11, ``clocks``
+At the port registers alone the spread of ``clk`` is 22.3 ps at SS against the limit of 53.3 ps (S16, ``clocks``
 check).
 
 Supply
@@ -1239,10 +1233,10 @@ Supply
 
 - ``VDD`` and ``VSS`` are the 15 M9 straps of each rail, 1.6 um wide at a pitch of 19.968 um. The core's grid lands on
   them from above. The block has no other supply pin.
-- The static drop of this level, fed at its own M9 pins, was 1.35% of VDD (9.48 mV, at ``u_slot_ram_02``) and 1.34% on
-  VSS (9.38 mV) in S11, under the workload at TT. The drops of the levels add, so the core and chip grids share what is
-  left of the 2.5% a rail, about 1.15%, or 8 mV at 0.7 V.
-- The block drew 110.8 mW at TT over the workload in S11, 82.1 mW of it in the macros, whose figures are the
+- The static drop of this level, fed at its own M9 pins, was 1.52% of VDD (10.6 mV, at a clock buffer above the north
+  row) and 1.46% on VSS (10.2 mV, at the clock buffer of ``u_slot_ram_01``) in S16, under the workload at TT. The drops of the levels add, so the core and chip grids share what is
+  left of the 2.5% a rail, about 1.0%, or 7 mV at 0.7 V.
+- The block drew 112.0 mW at TT over the workload in S16, 82.2 mW of it in the macros, whose figures are the
   specification's estimates.
 
 Tracks, keep-outs and blockages
@@ -1250,7 +1244,7 @@ Tracks, keep-outs and blockages
 
 - M1 to M6 and M8 are obstructed over the whole block. Over the block the core routes only on the free M7 tracks, and
   M9 carries the block's supply pins with no obstruction.
-- Every third M7 track is free over the full height, 1,566 of 4,698, as the section Reserved M7 tracks gives them. The
+- Every third M7 track is free over the full height, 1,578 of 4,732, as the section Reserved M7 tracks gives them. The
   core's buses use these tracks and no other M7 track over the block.
 - The block's rows stop 2.16 um inside its die edge on every side, so its own cells stay clear of the pins and of a
   neighbour's cells that abut the edge.
@@ -1266,9 +1260,9 @@ Scan and BIST
    * - item
      - value
    * - chains
-     - eight, ``scan_in[7:0]`` to ``scan_out[7:0]``, 886 to 890 flops each (7,116 in all)
+     - eight, ``scan_in[7:0]`` to ``scan_out[7:0]``, 942 to 945 flops each (7,557 in all)
    * - order in a chain
-     - the ring flops of its strip first, then the core flops. Chains 3 and 4 hold 41 and 5 ring flops and one lockup
+     - the ring flops of its strip first, then the core flops. Chains 3 and 4 hold 12 and 34 ring flops and one lockup
        latch each after the last ring flop
    * - shift
      - ``scan_en`` high, ``test_mode`` high, ``clk`` and ``ring_clk`` both at 100 MHz in phase from one tester source
@@ -1277,7 +1271,8 @@ Scan and BIST
    * - unscanned flops
      - the four reset synchronizer flops, which have an asynchronous reset
    * - inversion
-     - none at ``scan_out``, each chain holding an even number of inverting stages
+     - chains 0 to 6 arrive inverted at ``scan_out`` and chain 7 does not, by the parity of the inverting stages on
+       each
    * - BIST
      - over the ring, as the section BIST over the ring gives it packet by packet, 1,131 ring cycles a run
 
@@ -1290,11 +1285,11 @@ Some figures of this note rest on estimates.
   path into or out of a macro is an estimate at SS and at FF.
 - The macro power, 82.1 mW of the 110.8 mW, comes from the specification's figures for the macros and not from a model
   of their own.
-- The design rule deck ran on 100 of the die's 496 windows in S11, as sign-off draws them. The other windows were not
+- The design rule deck ran on 100 of the die's 496 windows in S16, as sign-off draws them. The other windows were not
   checked.
 - The drop is static, with ideal supplies at the block's own M9 pins.
 
-The thinnest margins of S11 are these. A flat check of the chip should look at them first, since hold inside a block
+The thinnest margins of S16 are these. A flat check of the chip should look at them first, since hold inside a block
 can read a few picoseconds worse in flat timing than alone.
 
 .. list-table::
@@ -1305,23 +1300,23 @@ can read a few picoseconds worse in flat timing than alone.
      - slack
      - path
    * - hold at FF, in every mode
-     - +2.3 ps
-     - ``fetch_va[31]`` into ``u_aligner.window_va[31]``, a west port path
+     - +7.0 ps
+     - ``fetch_va[22]`` into ``u_aligner.window_va[22]``, a west port path
    * - setup at SS
-     - +9.5 ps
-     - ``register_head[1]`` into ``u_uop_queue.entry_op[0][45]``, from the line register into the queue
+     - +8.1 ps
+     - ``uop_ready`` into ``uop_data[16]``, the east port into the output register
    * - hold at SS
-     - +20.7 ps
-     - ``scan_in[6]`` into the scan input of ``line_ops[500]``
+     - +11.8 ps
+     - ``scan_in[7]`` into the scan input of ``register_ops[463]``
    * - output hold at FF
-     - +42.0 ps
-     - ``ring_out_valid`` from its own register
+     - +44.0 ps
+     - ``ring_out[3]`` from its own register
    * - macro pins at SS
-     - +59.2 ps against the 30 ps the plan asks
-     - the worst path into or out of a macro, from ``make check-sram-pins``
+     - +56.3 ps against the 30 ps the plan asks
+     - the worst path out of a macro, from tag macro 1, with propagated clocks (``make check-sram-pins``)
    * - port clock spread at SS
-     - 21.1 ps against at most 53.3 ps
-     - ``clk`` at the 1,962 port registers
+     - 22.3 ps against at most 53.3 ps
+     - ``clk`` at the 1,960 port registers
 
 Limits
 ------

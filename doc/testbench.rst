@@ -859,7 +859,8 @@ The sign-off mutation check draws 30 mutants over all modules and 20 in control 
 30 of the 30 and 19 of the 20, against bars of 26 and 14, and the one left is the ``expected_valid`` survivor below
 (``signoff run --only lock,design,bench,coverage,mutants -j 4`` at the bench of record B3, 1,293 s for the mutants). One
 more of the control draw, the way bit that steers the pseudo-LRU update inverted, was proved to change no output and
-replaced. Release 1.0 had the same figures. The draw holds two mutants of the new output gates, and both are caught. The
+replaced. Release 1.0 had the same figures, and so had the 1.2 RTL in sign-off run S16, where the survivor was numbered
+108. The draw holds two mutants of the new output gates, and both are caught. The
 gate of ``ring_out_valid`` held open fails ``privilege`` at the first ring edge of the power-up reset, where the
 mutation check starts the flops at random values, and the ring reset held asserted at that gate fails ``core_reset``
 when a ring byte does not leave one cycle after it arrived. This note gave 29 of the 30 for an earlier draw. Two of the

@@ -409,6 +409,36 @@ area without macros.
      - not routed
      - 8,670
      - P7, B4 and P8, the form of the duplicate fill's write
+   * - R9
+     - 1008ee7
+     - final, then the ECO and final stages again with the hold pass of aed69c4
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0 in the router
+     - 9,074
+     - R9, S16 and S17, the layout of release 1.2
+   * - S16
+     - 1008ee7
+     - ``make signoff`` on a clean clone at aed69c4, three modes, SIGNOFF PASS
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0 in judged rules
+     - 9,074
+     - R9, S16 and S17, the layout of release 1.2
+   * - S17
+     - 1008ee7
+     - release run of R9
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0 in judged rules
+     - 9,074
+     - R9, S16 and S17, the layout of release 1.2
 
 Hand-off views of earlier layouts
 ---------------------------------
